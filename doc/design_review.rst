@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was checked, before any design work, by working concrete cases
+through it and recomputing its budgets, using only the requirements and the
+plan. Each fault below was shown with a failing case and fixed in the plan,
+and nothing in the requirements was eased. Cases R1 to R12 come from the
+first check. The fixed plan was checked again, and cases S1 to S5 come from
+that second check. Each case held for the plan as it stood, and the fixes
+are part of :doc:`specification` and :doc:`interface`.
+
+Bench runs are named by their ``+test=`` argument. Sign-off checks are named
+by the check of ``signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Channel 7 is the last sample of crossing k and the first of k + 1, one
+       cycle apart. The second sample reads its history before the first has
+       computed f, compares stale values, loses the peak and writes the stale
+       pair back, so the pulse is reported a crossing late with the wrong
+       energy.
+     - high
+     - Each per-channel value is taken from the newest in-flight sample of
+       the channel, for all spacings up to the history write.
+     - ``+test=forwarding`` (one channel returning after 1 to 8 cycles)
+   * - R2
+     - The ratio unit took p = s[m−1], a tail sample, while f[m−1] peaks with
+       the pulse on the centre tap (sample m−3). Then 8·s[m−3] > p and each
+       isolated pulse was rejected as pileup.
+     - high
+     - p = s[m−3], a = s[m−4], b = s[m−2]. The pileup test on s[m−5] is made
+       on the previous visit and kept in a flag per channel. The tag's
+       meaning is stated.
+     - ``+test=phases``, ``+test=pileup``
+   * - R3
+     - After reset the RAMs hold power-up contents and gated register-file
+       words keep theirs, because their gates open only on a write. The first
+       crossings give unknown or false tags, and random counts move channels
+       to random phases at the first scan.
+     - high
+     - A 256-cycle sweep zeros both RAMs after the core reset, with the lanes
+       and the register port held off until it ends. The clock gates are open
+       while its domain is in reset.
+     - four-state reset simulation, ``+test=reset_core``
+   * - R4
+     - The spare latency cycle could go to the register file read, which is
+       fixed at one cycle, or to the multiplier, which moved the history write
+       outside the forwarding window.
+     - medium
+     - The spare cycle may go only to the multiplier or the sum, and the
+       forwarding window grows with it.
+     - ``+test=workload`` (``result_latency_cycles``), ``+test=forwarding``
+   * - R5
+     - The selection reads word 58, and before its clear the FIFO reads the
+       same word, adds a pulse and writes it back. The clear then erases a
+       count that the selection never saw.
+     - high
+     - The selection's read and clear are a locked pair like the
+       read-modify-write. Priority only decides who takes an idle port.
+     - ``+test=selection`` (scans under the heaviest legal traffic)
+   * - R6
+     - A core reset one cycle after the core raised its acknowledge drops it
+       within 3 to 4 ns. The control side sees no acknowledge or a short one
+       with read data cleared, depending on the clock phase.
+     - high
+     - The core-side acknowledge and read data are reset by the synchronized
+       control reset. A core reset only holds off new accesses. The
+       control-side holding registers have no reset.
+     - ``+test=reset_core``, ``+test=reset_ctl``
+   * - R7
+     - ``scan_en`` was held constant in both modes, so its net to the
+       scan-enable pins and the reset bypass were timed in no mode.
+     - high
+     - In shift only ``test_mode`` is held. ``scan_en`` is a timed input with
+       5 ns on both clocks.
+     - signoff timing in mode shift
+   * - R8
+     - With a long period, two bins of one channel saturate at 65,535 and the
+       tie goes to the lower bin, the wrong phase.
+     - medium
+     - The period is a 21-bit count of cycles, so no count can saturate
+       within one period and its scan.
+     - model test of the bound, ``+test=saturate`` (selection stopped)
+   * - R9
+     - One stage from the product registers through the reduction, a 20-bit
+       adder, the shift, the saturation and 40 um to the history RAM takes
+       about 1,100 ps in LVT.
+     - high
+     - The sum is registered in S4, and the shift and history write take S5.
+       The result is sampled outside on the eighth edge.
+     - signoff early timing on the placed database, signoff timing
+   * - R10
+     - The register-port inputs crossed from the pins into core flops under a
+       one-period ``set_max_delay``, which counts the 5 ns input delay and
+       misses by about 4 ns on 82 paths.
+     - high
+     - Each register-port signal is registered in ``ctl_clk`` flops at the
+       north pins, so each crossing runs from flop to flop.
+     - signoff timing and clock-domain crossings
+   * - R11
+     - A ratio step in one stage (boundary mux with wire, product, 20-bit
+       compare) takes about 1,100 ps in LVT, and the read-port endpoint
+       ``bound_q`` would not exist.
+     - high
+     - Each step is two stages, a boundary read into ``bound_q`` and a
+       multiply and compare, ten stages in all, starting in LVT.
+     - signoff timing, read-port report
+   * - R12
+     - With the M9 straps as the supply pins, sign-off feeds the whole length
+       of each strap and reads a few tenths of a percent, while the chip
+       joins the block's grid at its edges.
+     - medium
+     - IR drop is computed with each rail fed only at the north and south
+       ends of its M9 straps. If the histogram RAM pairs show the worst drop,
+       they are moved apart.
+     - signoff ir with those sources
+   * - S1
+     - Coefficients 8, 20, 31, 20, 8, shift 4 and samples 200, 700, 1000,
+       600, 200 give filtered values 1762, 3156, 3762 and 3012. Saturated to
+       12 bits before the peak decision, the last three all become 2047, so
+       3156 is tagged instead of 3762, one crossing early.
+     - high
+     - The upper f bits are kept per channel and all comparisons use the
+       unsaturated value. Only the energy is clamped.
+     - ``+test=saturate`` (large pulses), model test
+   * - S2
+     - After a control reset, a histogram read from before the reset was
+       still waiting and its acknowledge could answer a new write.
+     - high
+     - The synchronized control reset cancels a waiting access and clears
+       the core acknowledge.
+     - ``+test=reset_ctl``
+   * - S3
+     - A stream started after configuration reported a false pulse in every
+       channel from the zeroed history.
+     - high
+     - A per-channel ``filled`` flag. The first visit takes its incoming
+       sample as history and its f as the earlier filtered values.
+     - ``+test=reset_core``, ``+test=workload``
+   * - S4
+     - A pulse with a = b = 0 passes all five search steps and always goes to
+       bin 31.
+     - medium
+     - The search uses a = b = 1 when both are 0.
+     - ``+test=phases``
+   * - S5
+     - ``out_phase`` was ambiguous after a phase change, because the index
+       of f[m] and of f[m−1] can differ.
+     - medium
+     - ``out_phase`` is the index used for f[m−1], kept per channel with the
+       same forwarding as the other per-channel values.
+     - ``+test=selection``, ``+test=regmap``

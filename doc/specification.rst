@@ -1,0 +1,658 @@
+Freeport-BCID specification
+===========================
+
+Freeport-BCID (module ``bcid``) is the bunch-crossing identification and
+sample-phase optimizer of a calorimeter trigger filter chip. The chip carries
+two of these blocks, for 192 towers. The block is hardened as one flat ASAP7
+macro at 1.0625 GHz (941 ps) at SS, 0.63 V and 100 C, with about 50,000 placed
+cells and eight SRAM macros.
+
+Each of four lanes takes a time-multiplexed stream of 24 channels, one 10-bit
+tower sample per cycle. A lane subtracts the channel's pedestal, filters the
+channel's last five samples with a five-tap FIR filter and tags a peak in the
+filtered values. For each sample it reports the channel, the tag, the energy
+and the phase index. A tagged pulse that is not pileup is also placed in one of
+32 sub-crossing phase bins and counted in a histogram of its channel. A shared
+selection unit periodically moves each channel to its fullest bin, and the
+phase index of a channel selects the coefficient set that filters it. The
+filter followed by a peak finder is the bunch-crossing identification scheme
+described in *First-Level Trigger Systems for LHC Experiments*, section 3
+(Calorimeter Trigger, "Bunch-crossing identification studies at the test
+beam"). Each link word carries one odd parity bit, and parity errors are
+flagged and counted, as in *Pre-Production Validation of the ATLAS Level-1
+Calorimeter Trigger System*, section IV.D.
+
+The lane count is the parameter ``LANES`` (4 by default, 3 to 5 accepted after
+trial synthesis). ``CHANNELS`` is fixed at 24. The figures in this document
+assume four lanes. The ports, the register map and the cases where requests
+meet are specified in :doc:`interface`.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Instances
+     - Function
+   * - lane (``bcid_lane``)
+     - one per lane
+     - input register, parity check, pedestal, filter, peak finder, energy,
+       ratio unit, output register, history RAM, per-channel state
+   * - histogram unit (``bcid_hist``)
+     - one per lane
+     - pulse FIFO, read-modify-write, histogram RAM and its port arbiter
+   * - register file (``bcid_regfile``)
+     - one
+     - 32 coefficient sets and 31 ratio boundaries, one write port and 24
+       read ports
+   * - selection unit (``bcid_select``)
+     - one
+     - periodic scan of the histograms and update of the phase indices
+   * - register port (``bcid_regport``)
+     - one
+     - request and acknowledge port on ``ctl_clk`` and its crossing into
+       ``clk``
+   * - initialization
+     - one
+     - zeroing sweep of both RAMs after the core reset
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Drives
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - lanes, register file, histogram units, selection unit, both SRAMs,
+       core side of the register port
+   * - ``ctl_clk``
+     - 10 ns
+     - 10 ns
+     - register port pins and holding registers, asynchronous to ``clk``
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps for both clocks in both
+modes. Timing is signed off in both modes at the SS, TT and FF corners.
+
+Each domain has an asynchronous active-low reset, ``rst_n`` for ``clk``
+and ``ctl_rst_n`` for ``ctl_clk``. Each reset enters a two-flop synchronizer
+(``bcid_reset_sync``), and the synchronized reset acts synchronously on the
+flops of its domain, because no ASAP7 scan flop has an asynchronous reset.
+Assertion and release therefore both take effect two edges (three when the
+input changes within the synchronizer's setup window) after the pin changes,
+and the clock must run during reset. The clock gates are held open while
+their domain's synchronized reset is asserted, so that gated registers
+(register file, pedestals, phase indices) are reset as well. All registers
+reset to 0.
+
+The core reset clears all ``clk`` registers except the core-side acknowledge
+and read-data registers of the register port, which are reset by the control
+reset synchronized into ``clk``. A core reset therefore clears the
+configuration (register file, thresholds, shifts, pedestals, phase indices,
+selection period and minimum) together with the counters, the per-channel
+state and the samples in flight, and you must program the block again after
+it. It does not disturb the control domain. A register access that meets the
+reset is held off until the sweep ends, and an acknowledge that is already
+raised stays up.
+
+The control reset clears the register-port flops in ``ctl_clk`` (``reg_ack``
+and ``reg_rdata`` go to 0) but not the holding registers for address, write
+data and direction. Its synchronized copy in ``clk`` clears the core
+acknowledge and read data and cancels any access that is waiting for the
+histogram port or for its read data, so that no acknowledge from before the
+reset can answer a request made after it. The lanes, the histograms and the
+selection unit keep working through a control reset. The outcome of each
+access that meets a reset is given in :doc:`interface`.
+
+Initialization sweep
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs are not reset. When the synchronized core reset is released, the
+initialization controller writes zero to histogram word 0 to 255 and history
+word 0 to 63 of each lane in 256 consecutive cycles. Until the sweep ends the
+lanes ignore ``in_valid`` (no result and no count) and the core starts no
+register-port access. Status bit ``init_done`` is set when the sweep ends.
+
+Let R be the last edge at which the synchronized core reset is seen asserted.
+R is the second rising edge of ``clk`` after ``rst_n`` rises, or the third
+when ``rst_n`` rises within the synchronizer's setup window. The sweep writes
+at edges R + 1 to R + 256. A sample captured by the input register at edge
+R + 256 or later is accepted, and earlier samples are dropped.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Mode
+     - Held pins
+     - Timed
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``clk`` at 941 ps and ``ctl_clk`` at 10 ns, all functional ports
+   * - shift
+     - ``test_mode`` = 1
+     - both clocks at 10 ns, ``scan_en`` as an input with 5 ns each way,
+       all ports with 5 ns each way, shift and capture paths
+
+While ``test_mode`` is 1, both reset synchronizers are bypassed so that the
+tester drives reset directly, and the SRAM enables (``ce_in``, ``we_in``,
+``ren_in``, ``wen_in``) are held off. The test enable of the clock gates is
+``scan_en`` in both modes, so capture also tests the gating logic. Full scan
+uses nine chains, eight on ``clk`` and one on ``ctl_clk``, stitched by
+placement after global placement. No chain ends on the first stage of a
+synchronizer. The RTL declares ``scan_in`` and ``scan_out`` and ties
+``scan_out`` low, and the flow connects them.
+
+Lane pipeline
+-------------
+
+A lane accepts one sample per cycle with no stall. The stage numbers count
+clock edges after the input register, so the register of stage Sk for a
+sample captured at edge e0 is loaded at edge e0 + k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - S0
+     - input register at the west pins, no logic in front of it
+   * - S1
+     - parity check and parity error count, channel index check, history RAM
+       read at the channel address, pedestal, phase index and per-channel
+       state of the channel from flops (24:1), phase index into ``phase_q``
+   * - S2
+     - history word with in-flight values forwarded, pedestal subtracted from
+       all five samples, coefficient set ``phase_q`` read from the register
+       file into ``coef_q``
+   * - S3
+     - five 6 × 11 bit signed products
+   * - S4
+     - sum of the five products into a 20-bit signed register
+   * - S5
+     - f = sum arithmetically shifted right by the lane's shift, history RAM
+       write, per-channel flops written
+   * - S6
+     - peak decision and energy, start of the ratio unit
+   * - S7
+     - output register at the east pins, no logic behind it
+
+Number formats
+~~~~~~~~~~~~~~
+
+A raw sample r is 10 bits unsigned, and so is a pedestal. The
+pedestal-subtracted sample s = r − pedestal is 11 bits signed. Coefficients
+are 6 bits signed. The sum of the five products is held in 20 bits signed,
+which holds the largest possible sum (5 × 32 × 1023 = 163,680). The shift is 4
+bits (0 to 15), and f = sum >>> shift keeps the full 20-bit precision. Nothing
+is saturated before the peak decision.
+
+Filter
+~~~~~~
+
+The filter for the visit m of a channel is
+
+   f[m] = (c0·s[m] + c1·s[m−1] + c2·s[m−2] + c3·s[m−3] + c4·s[m−4]) >>> shift
+
+where s[m] is the newest sample of the channel, c0 takes it and c4 takes the
+oldest. A visit is one sample of the channel, and in normal operation a channel
+is visited once per bunch crossing. The coefficient set is the one whose number
+is the channel's phase index as read in S1 of visit m. The register file read
+is one cycle, from ``phase_q`` to ``coef_q``, because the index can change
+from cycle to cycle.
+
+Per-channel state
+~~~~~~~~~~~~~~~~~
+
+The history RAM (64 × 64, one word per channel) holds what the next visit of
+a channel needs. The word written by visit m is read by visit m + 1.
+
+.. list-table:: History word read by visit m
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Contents
+   * - 9:0
+     - r[m−1]
+   * - 19:10
+     - r[m−2]
+   * - 29:20
+     - r[m−3]
+   * - 39:30
+     - r[m−4]
+   * - 51:40
+     - f[m−1], bits 11:0
+   * - 63:52
+     - f[m−2], bits 11:0
+
+Raw samples are stored, so a pedestal change applies to all five taps from
+the first sample that reads the new value. The upper 8 bits of f[m−1] and
+f[m−2] (bits 19:12) sit in flops of the channel beside the pedestal (10 bits)
+and the phase index (5 bits). The channel also keeps the phase index of its
+previous visit (5 bits), the pileup flag and the ``filled`` flag, 38 flops per
+channel and 912 per lane.
+
+Samples of one channel can follow each other closely, because the channel
+order within a crossing is free and the last channel of one crossing can be
+the first of the next. A sample reads the channel's state in S1 and S2, and
+the state is written in S5, so an older sample of the same channel can still
+be in flight for spacings of one to four cycles. Each per-channel value that
+a sample reads and writes back (history word, upper f bits, pileup flag,
+previous phase index and ``filled``) is then taken from the newest in-flight
+sample of the channel. The raw sample is forwarded into S2 and the filtered
+value into the history write and the peak decision. With this forwarding the
+results equal those of processing the accepted samples one at a time in
+arrival order, for any channel order, even a channel repeated within a
+crossing.
+
+First visit
+~~~~~~~~~~~
+
+The ``filled`` flags are cleared by the core reset. On the first
+visit of a channel the four history samples are taken as the incoming raw
+sample r[m], and f[m−1] and f[m−2] are both taken as f[m]. The history word and
+the flops are then written as on any visit, and ``filled`` is set. Because the
+filtered value does not rise, the first two visits of a channel cannot tag, and
+a stream that starts after configuration shows no false pulse from the zeroed
+history. The pileup flag written on the first visit is computed from the
+filled history in the same way. Both of its samples are then r[m], so the flag
+is set when the first sample is above its pedestal, and a pulse tagged on the
+third visit, which is centred on a filled sample, is then rejected as pileup.
+
+Peak finder and energy
+~~~~~~~~~~~~~~~~~~~~~~
+
+Visit m tags when all of these hold, with signed compares at full precision:
+
+* f[m−1] > threshold (16 bits unsigned, per lane),
+* f[m−1] > f[m−2],
+* f[m−1] ≥ f[m].
+
+The tag is carried by the result of sample m. With a matched filter, f[m−1]
+peaks when the pulse sits on the centre tap c2, which is the visit of sample
+m−3. A tag therefore means a pulse centred three visits of the channel (three
+crossings in normal operation) before the sample that carries it. The rule
+cannot tag one channel on two visits in a row.
+
+The comparisons use the unsaturated f. A large pulse gives several filtered
+values above any 12-bit limit, and saturating them before the decision would
+flatten the peak and tag it one crossing early.
+
+The energy is f[m−1] clamped to 0 to 1023 when the result is tagged and 0
+otherwise. This is the arithmetic shift, truncation and saturation to 10 bits
+unsigned, with negatives set to zero, that the model computes. The result
+carries in ``out_phase`` the phase index that was used to compute f[m−1],
+which is the value kept from the previous visit. On the first visit it is the
+current index.
+
+Ratio unit and pileup
+~~~~~~~~~~~~~~~~~~~~~
+
+A tagged pulse takes three pedestal-subtracted samples from the history of
+visit m, each clamped to 0 to 1023: the peak p = s[m−3], a = s[m−4] before it
+and b = s[m−2] after it. The pulse is rejected as pileup when 8·s[m−5] > p,
+with s[m−5] clamped in the same way. The sample s[m−5] has left the history
+word by visit m, so the comparison is made on visit m−1, where s[m−5] and
+s[m−3] are history samples 4 and 2, with the pedestal read by visit m−1. The
+result is kept in the channel's pileup flag.
+
+An accepted pulse is placed in a bin by a binary search over the 31 boundaries
+B1 to B31 (8 bits unsigned):
+
+.. code-block:: text
+
+   bin = 0
+   for k = 1 to 5:
+       cand = bin + (16 >> (k - 1))
+       if 256 * b >= B[cand] * (a + b):
+           bin = cand
+
+The result is a bin from 0 to 31. If a and b are both 0 after clamping, the
+search uses a = b = 1, which places the pulse as if b / (a + b) were one half.
+Step k chooses among 2^(k−1) boundaries (B16 in step 1, B8 or B24 in step 2,
+and so on). Each step takes two stages. The first reads the boundary from the
+register file into ``bound_q`` and the second multiplies and compares, so the
+search takes ten stages and a new pulse can enter in each cycle. A pulse that
+is tagged and not pileup leaves the ratio unit as a channel and bin pair for
+the histogram unit.
+
+Histogram unit
+--------------
+
+Each lane has a 256 × 64 single-port histogram RAM with 32 counts of 16 bits
+per channel, four to a word. The count of bin b of channel c sits in word
+c × 8 + b / 4, bits 16·(b mod 4) + 15 to 16·(b mod 4). Words 192 to 255 are not
+used. Counts saturate at 65,535.
+
+Pulses from the ratio unit enter a 16-entry FIFO. A pulse that finds 16
+entries in the FIFO is lost and counted in the lane's FIFO overflow count. The
+head of the FIFO is served by a read-modify-write that reads the word in one
+cycle and writes the incremented count in the next. The port is locked for
+both cycles, so no other access can come between them, and a following
+read-modify-write of the same word reads the written value. The selection
+unit's read and clear of a word is a locked pair of the same kind. A
+register-port histogram read takes one port cycle.
+
+Priority only decides who takes an idle port: the FIFO first, then a
+register-port read, then the selection unit. A locked pair that has started
+runs to its end.
+
+Selection unit
+--------------
+
+The selection unit is shared by all lanes. Its period counter counts ``clk``
+cycles while the selection period (21 bits) is not 0. When it has counted a
+full period it requests a scan and starts counting again. A request made while
+a scan runs is kept, and the next scan starts when the running one ends. The
+counter does not run during the sweep.
+
+A scan visits lane 0 to ``LANES`` − 1, channel 0 to 23 and word 0 to 7 in that
+order. For each word it reads the word and clears it in the next cycle as a
+locked pair, and it keeps the largest count of the channel with the lowest bin
+on a tie. After the eighth word it writes that bin to the channel's phase
+index if the largest count is at least the minimum count and above 0, so an
+empty histogram leaves the index alone. Status bit ``scan_busy`` is 1 from the
+start of a scan to the update of its last channel.
+
+Register file
+-------------
+
+The register file holds 32 coefficient sets of five 6-bit signed coefficients
+(960 flops) and 31 boundaries of 8 bits (248 flops). Each word has a clock
+gate (``bcid_clock_gate``), opened by its write and by the core reset. It has
+one write port, from the register port, and 24 read ports. Each lane reads one
+coefficient set (32:1 by the channel's phase index) and one boundary per search
+step. Each boundary bit therefore feeds one step mux in each lane, and each
+coefficient bit feeds one coefficient mux in each lane.
+
+The read endpoints are named registers kept through synthesis, ``coef_q``
+(one per lane) and ``bound_q`` (one per lane and step), so that the read-port
+report finds them by query. The report gives, for each group, the worst slack
+at SS with OCV and the split of that path into wire and cell delay.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge port on
+``ctl_clk`` with a 16-bit word address and 32-bit data. All ``reg_*`` pins are
+registered in ``ctl_clk`` flops at the north pins. The request is synchronized
+into ``clk``, the access is made in the core, and the acknowledge is
+synchronized back. Address, write data and read data cross as held data
+qualified by the synchronized request or acknowledge. Each crossing path runs
+from flop to flop and is bounded by ``set_max_delay`` to one core period, with
+hold unchecked, because the synchronizers give the held data two or more
+cycles to settle. The handshake and the register map are in :doc:`interface`.
+
+Corner cases
+------------
+
+Pulse with a + b = 0
+   Both neighbours at or below the pedestal would pass all five steps and
+   go to bin 31. The search uses a = b = 1 instead.
+
+Negative samples
+   A sample below its pedestal gives a negative s, which the filter uses as a
+   signed value. The ratio unit and the pileup test clamp p, a, b and s[m−5]
+   to 0. The energy clamps f[m−1] to 0, although a tagged f[m−1] is always
+   above the threshold and therefore positive.
+
+Channel index 24 or more
+   The sample is dropped with no result, no RAM access and no flop write, and
+   it is counted in the lane's channel error count. Its parity is still
+   checked and counted. The crossing marker that it carried is lost.
+
+Parity error
+   The sample is counted in the parity error count and is otherwise processed
+   normally.
+
+Counters at saturation
+   The parity error, channel error and FIFO overflow counts are 16 bits and
+   stay at 65,535 until a register write clears them. Histogram counts
+   stay at 65,535 until the selection unit clears them, and the selection
+   then takes the lowest of the saturated bins. The 21-bit period keeps the
+   counts below saturation under the input rules (see the derivation below).
+
+FIFO overflow
+   Under the input rules the FIFO holds at most 13 entries. A stream that
+   repeats channels within a crossing or breaks the rule of 24 valid cycles
+   in 26 can fill it, and a pulse that finds it full is counted and lost.
+   Such a stream still gives the model's results on the result stream,
+   because the lane pipeline does not stall. While the FIFO stays non-empty,
+   register-port histogram reads and selection scans wait.
+
+First visit after reset
+   The ``filled`` flag makes the first visit of a channel use its incoming
+   sample as history, as described above, so no false pulse is reported.
+
+Floorplan and clocking
+----------------------
+
+The outline is a 3:2 rectangle, wider than tall, sized from the synthesized
+area so that the routed block sits at 56% utilization (standard cells, taps and
+macros over the core area). Lanes are horizontal bands with lane 0 in the
+south and data flowing from west to east.
+
+.. code-block:: text
+
+                     north: ctl_clk, ctl_rst_n, reg_*
+       +-------------------------------------------------------------+
+       | [history 3][history 2]  control  [histogram 3][histogram 2] |
+       |  lane 3  ->  input  FIR  peak  ratio  histogram  output  -> |
+       |  lane 2                                                     |
+     W |       register file (coefficients | boundaries), selection  | E
+       |  lane 1                                                     |
+       |  lane 0                                                     |
+       | [history 0][history 1]           [histogram 0][histogram 1] |
+       +-------------------------------------------------------------+
+                     south: test_mode, scan_en, scan_in, scan_out
+
+The register file and the selection unit sit in the middle band between lanes
+1 and 2, with the coefficient sets toward the filters and the boundaries toward
+the ratio units. No lane is then more than about a quarter of the die height
+from its read ports. The register-port core logic sits under the north pins
+between the macros.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 24 20 14 42
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Placement
+   * - history RAM, one per lane (``u_history_ram``)
+     - ``fakeregfile_64x64`` (1R1W)
+     - 8.36 × 28.0
+     - west third, beside the input stages
+   * - histogram RAM, one per lane (``u_hist_ram``)
+     - ``fakeram_256x64`` (single port)
+     - 16.72 × 42.0
+     - east half, beside the ratio and histogram logic
+
+The macros of lanes 0 and 1 are flush with the south core edge in orientation
+R0, and those of lanes 2 and 3 flush with the north edge in MX. All macro pins
+are on the left edge on M4, so the pins face west toward their logic, with a
+pin-access channel on that side and a halo around each macro. The floorplan
+script finds the macros by query.
+
+Pins are placed on the edges below, grouped by lane with lane 0 at the south
+end of the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Pins
+     - Count (four lanes)
+   * - west
+     - ``clk``, ``rst_n``, ``in_*``
+     - 74
+   * - east
+     - ``out_*``
+     - 92
+   * - north
+     - ``ctl_clk``, ``ctl_rst_n``, ``reg_*``
+     - 85
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 20
+
+``clk`` is one balanced tree from the west pin to the core flops and the
+SRAM clocks of all lanes, and ``ctl_clk`` is a small tree under the north
+pins. The tree is built so that the port registers at the west and east edges
+see little skew from the mean arrival, because the port budgets count from
+that mean.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has rails
+on M1 and M2, straps on M5 and M6 (M5 also over the macros' M4 supply stripes)
+and a mesh of horizontal M8 and vertical M9 straps. The VDD and VSS pins are
+the M9 straps, where the chip grid attaches.
+
+Static IR drop must stay within 3% of the supply (18.9 mV at 0.63 V) on each
+rail. It is computed with each rail fed only at the north and south ends of its
+M9 straps, where the chip grid joins them, because a grid fed along the whole
+length of its top straps hides the block's own drop. The SRAMs are taken as
+3 mW for each 256 × 64 and 2 mW for each 64 × 64 (20 mW for the block), and the
+logic power comes from the activity of the sustained workload run. If the
+histogram RAM pairs show the worst drop, they are moved apart.
+
+Sizes and margins
+-----------------
+
+The figures in this section are plan figures. The runs recorded under
+``runs/`` measure them, and the outline is refitted at RTL freeze from the
+measured area.
+
+Core size
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Plan figure
+   * - standard cells, about 50,000 with scan flops
+     - 6,800 um²
+   * - growth from clock tree, repair and hold buffers (assumed)
+     - 12%, 7,616 um² routed
+   * - macros (4 × 8.36 × 28.0 + 4 × 16.72 × 42.0)
+     - 3,745 um²
+   * - core area at 56% (11,361 / 0.56)
+     - 20,290 um²
+   * - core at 3:2
+     - 174 × 116 um
+
+Without the growth allowance the same cells give a core of 168 × 112 um. The
+first synthesis replaces the cell estimate, and the growth measured at
+routing replaces the 12%. Two histogram RAMs side by side with their pin
+channels take about 40 um of the 87 um east half, and two history RAMs about
+22 um of the 58 um west third. The south and north histogram RAMs leave about
+32 um of core height between them.
+
+Stage budget
+~~~~~~~~~~~~
+
+A stage has 941 ps less 28 ps of setup uncertainty. From the SS library tables
+at typical slew and load, a scan flop (SDFHx1, RVT) costs about 90 ps from
+clock to output and 40 ps of setup, and the 5% late derate and the non-common
+clock path take about 50 ps more on a full stage. That leaves about 730 ps of
+logic and wire per stage. The SRAM timing views are typical only, so their
+timing carries a 10% derate at all corners, and figures that rest on them are
+estimates.
+
+This budget is why the sum is registered in S4 and the shift and history write
+take S5 (one stage for the reduction, 20-bit add, shift and 40 um to the history
+RAM was estimated at about 1,100 ps in LVT), and why each search step has a
+boundary read stage and a multiply and compare stage.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Ports
+     - Outside delay
+     - Inside budget
+   * - ``in_*`` (func)
+     - 380 ps
+     - 941 − 380 − 28 = 533 ps to the S0 flop, less its setup, for the input
+       buffer and wire. No logic is allowed in front of S0.
+   * - ``out_*`` (func)
+     - 420 ps
+     - 941 − 420 − 28 = 493 ps from the clock at S7, including its clock to
+       output, for the buffer and wire to the pin. No logic is allowed behind
+       S7.
+   * - ``reg_*`` (func)
+     - 5 ns each way
+     - 4,972 ps each way to or from the north ``ctl_clk`` flops
+   * - all ports (shift)
+     - 5 ns each way
+     - 4,972 ps each way on the 10 ns clocks
+
+The minimum outside delay is 0, so each input flop needs a pin-to-D delay above
+its hold time plus 8 ps, and the flow adds hold buffers where the wire alone
+does not give it.
+
+Throughput and FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane at the bunch rate carries 24 × 40.08 MHz = 961.9 M samples per second,
+90.5% of the clock, within the input rule of at most 24 valid cycles in any 26
+(92.3%). The lane does not stall, so it delivers one result per accepted sample
+(``FIGURE lane_throughput_permille`` of 1000 planned).
+
+The peak rule allows at most one pulse per channel every two crossings. At the
+peak rate a lane produces 24 pulses in 52 cycles, and each takes two port
+cycles, so the FIFO needs at most 48 of 52 port cycles (12 of 13) on average.
+The deepest burst comes when all channels pulse in one crossing, or half the
+channels at the end of one crossing and the other half at the start of the
+next. In both cases 24 pulses arrive in 24 cycles while 12 are written, which
+leaves 12 entries, and a locked pair that had just started adds one. A FIFO of
+16 entries holds the 13 with a margin of three.
+
+Selection scan time and period width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan reads and clears 192 words in each of four lanes, 768 locked pairs or
+1,536 port cycles. Under the heaviest legal traffic the FIFO leaves 4 of every
+52 port cycles idle, so a lane takes about 384 × 52 / 4 = 4,990 cycles and a
+full scan about 20,000 cycles (19 us). With no pulse traffic a scan takes
+about 1,540 cycles.
+
+A count must not saturate between two clears of its word, because two
+saturated bins tie and the lower one, the wrong phase, would win. A word can
+be cleared early in one scan and read late in the next, so the longest gap is
+one period plus one scan. A channel pulses at most once in 52 cycles on
+average. A 21-bit period (at most 2,097,151 cycles, 1.97 ms) gives at most
+(2,097,151 + 20,000) / 52 = about 40,700 counts, below 65,535. A 22-bit period
+would allow about 80,700 and could saturate.
+
+Result latency
+~~~~~~~~~~~~~~
+
+The tag for the peak f[m−1] rides on sample m. A sample captured in S0 at edge
+e0 has its result in the S7 register at edge e0 + 7, and the next stage samples
+it at e0 + 8. The plan figure for ``FIGURE result_latency_cycles`` is therefore
+8 against the specification's limit of 9. The one spare cycle may go to the
+multiplier or the sum if timing needs it, but not to the register file read, and
+the forwarding window then grows by one cycle.
