@@ -5,7 +5,7 @@ import argparse
 import sys
 from dataclasses import dataclass, field
 
-LANES = 4
+LANES = 3
 CHANNELS = 24
 BINS = 32
 BOUNDARIES = 31

@@ -1,6 +1,6 @@
 // Core register access
 module bcid_core_regs #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input  wire                clk,
   input  wire                rst,

@@ -1,6 +1,6 @@
 // Coefficient and boundary register file
 module bcid_regfile #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input  wire                clk,
     input  wire                rst,

@@ -1,6 +1,6 @@
 // Phase selection unit
 module bcid_select #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input  wire                clk,
   input  wire                rst,

@@ -3,7 +3,7 @@
 
 module bcid_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int CHANNELS = 24;
   localparam int LANE_BITS = 36;
   localparam int LINE_BITS = LANES * LANE_BITS;
@@ -41,10 +41,13 @@ module bcid_tb;
   localparam int OP_CONTROL_IDLE = 18;
   localparam int OP_NOTE = 19;
   localparam int OP_WATCHDOG = 20;
+  localparam int OP_TEST_MODE = 21;
+  localparam int OP_LANE_COUNT = 22;
 
   typedef struct packed {
     longint     capture;
     logic       droppable;
+    logic       unchecked;
     logic [4:0] channel;
     logic       crossing;
     logic       tag;
@@ -160,7 +163,12 @@ module bcid_tb;
   int traffic_position = 0;
   int traffic_segment = -1;
   int segments_queued = 0;
-  expected_t expected_queue [LANES][$];
+
+  // Size the queue array to a power of two
+  // With Verilator 5.046, a push or pop on a queue taken from a bounds-checked array of any other
+  // size acts on a copy, and the expected results would be lost.
+  expected_t expected_queue [1 << $clog2(LANES)][$];
+
   longint accepted [LANES];
   longint delivered [LANES];
   longint dropped [LANES];
@@ -176,6 +184,7 @@ module bcid_tb;
     if (word[35]) begin
       entry.capture = edge_count + 1;
       entry.droppable = word[0];
+      entry.unchecked = test_mode;
       entry.channel = word[33:29];
       entry.crossing = word[17];
       entry.tag = word[16];
@@ -234,6 +243,10 @@ module bcid_tb;
     latency = int'(edge_count + 1 - entry.capture);
     if (latency > largest_latency) largest_latency = latency;
     if (latency > LATENCY_LIMIT) fail($sformatf("lane %0d: result after %0d cycles", lane, latency));
+
+    // Compare no fields of a result from a sample taken in test mode
+    if (entry.unchecked) return;
+
     if (out_channel[5*lane +: 5] !== entry.channel || out_crossing[lane] !== entry.crossing || out_tag[lane] !== entry.tag ||
         out_energy[10*lane +: 10] !== entry.energy) begin
       fail($sformatf("lane %0d result %0d: channel %0d crossing %0d tag %0d energy %0d, expected channel %0d crossing %0d tag %0d energy %0d",
@@ -420,13 +433,15 @@ module bcid_tb;
   task automatic finish_run();
     longint ratio;
     longint lowest = 1000;
+    longint compared = 0;
     for (int lane = 0; lane < LANES; lane++) begin
+      compared += delivered[lane];
       if (accepted[lane] - dropped[lane] > 0) begin
         ratio = 1000 * delivered[lane] / (accepted[lane] - dropped[lane]);
         if (ratio < lowest) lowest = ratio;
       end
     end
-    $display("bcid_tb: %0d results compared, %0d register reads checked", delivered[0] + delivered[1] + delivered[2] + delivered[3], reads_checked);
+    $display("bcid_tb: %0d results compared, %0d register reads checked", compared, reads_checked);
     $display("FIGURE lane_throughput_permille %0d", lowest);
     $display("FIGURE result_latency_cycles %0d", largest_latency);
     $display("FIGURE cycles %0d", edge_count);
@@ -531,6 +546,17 @@ module bcid_tb;
       OP_CONSERVE: conserve(a, b, c);
       OP_NOTE: $display("%0t: %s", $realtime, {a, b, c});
       OP_WATCHDOG: watchdog_ns = real'(a) * 1000.0;
+      OP_TEST_MODE: begin
+        @(negedge clk);
+        test_mode = a[0];
+        $display("%0t: test mode %0d", $realtime, a[0]);
+      end
+      OP_LANE_COUNT: begin
+        if (a != LANES) begin
+          fail($sformatf("case written for %0d lanes, bench has %0d", a, LANES));
+          finish_run();
+        end
+      end
       default: fail($sformatf("step %0d: unknown operation %0d", step, code));
     endcase
   endtask

@@ -8,9 +8,9 @@ import pytest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from bcid_model import (  # noqa: E402
-    BOUNDARY_BASE, COEFFICIENT_BASE, COUNT_MAX, HISTOGRAM_BASE, LANE_BASE, MINIMUM_ADDRESS,
-    PERIOD_ADDRESS, STATUS_ADDRESS, Block, fifo_peak, pack_coefficients, parity_bit, parity_ok,
-    period_bound, ratio_bin, unpack_coefficients)
+    BOUNDARY_BASE, CHANNELS, COEFFICIENT_BASE, COUNT_MAX, FIFO_DEPTH, HISTOGRAM_BASE, HISTOGRAM_STRIDE,
+    LANE_BASE, LANE_STRIDE, LANES, MINIMUM_ADDRESS, PERIOD_ADDRESS, STATUS_ADDRESS, Block, fifo_peak,
+    pack_coefficients, parity_bit, parity_ok, period_bound, ratio_bin, unpack_coefficients)
 
 THRESHOLD = LANE_BASE + 0x00
 SHIFT = LANE_BASE + 0x01
@@ -225,7 +225,9 @@ def test_register_fields_and_unmapped_addresses():
     assert block.read(PERIOD_ADDRESS) == 0x1FFFFF
     block.write(PEDESTAL + 23, 0xFFFF)
     assert block.read(PEDESTAL + 23) == 0x3FF
-    for address in (0x003F, 0x0040, LANE_BASE + 0xA0, LANE_BASE + 0x58, 0x0500, 0x1003, 0x8300, 0x9000):
+    absent_lane = LANE_BASE + LANE_STRIDE * LANES
+    absent_histogram = HISTOGRAM_BASE + HISTOGRAM_STRIDE * LANES
+    for address in (0x003F, 0x0040, LANE_BASE + 0xA0, LANE_BASE + 0x58, absent_lane, 0x1003, 0x8300, absent_histogram):
         block.write(address, 0xFFFFFFFF)
         assert block.read(address) == 0
     assert block.read(PEDESTAL) == 0
@@ -246,3 +248,69 @@ def test_deepest_burst():
 
     # The next pulse arrives while the port is still held, which makes 13
     assert fifo_peak(list(range(24)) + list(range(24, 400, 2))) == 13
+
+
+# FIFO depth bound
+
+def fifo_cycle(count, second, pulse, pair):
+    """One cycle of the histogram FIFO and its port: the next count and pair flag, and whether a pulse was lost.
+
+    The FIFO is served first. A register read or a selection read and clear may take the port only
+    while the FIFO is empty, and the selection pair then holds it for the next cycle too.
+    """
+    update = not second and count > 0
+    pushed = pulse and (count < FIFO_DEPTH or update)
+    return count + pushed - update, update or (pair and not second and count == 0), pulse and not pushed
+
+
+def deepest_fifo(channels, alternating=True):
+    """Largest FIFO count that any sample stream of one lane can build, and whether a pulse is ever lost.
+
+    Every reachable state is visited. A state is the FIFO count, whether the port is in the second
+    cycle of a locked pair, and how many channels tagged on their last visit, which is all that the
+    peak rule remembers because channels are alike. The input rules are not used.
+    """
+    start = (0, False, 0)
+    seen = {start}
+    pending = [start]
+    deepest = 0
+    lost = False
+    while pending:
+        count, second, tagged = pending.pop()
+
+        # List the samples of one cycle as (pulse, channels that tagged on their last visit)
+        samples = [(False, tagged)]
+        if tagged:
+            samples.append((False, tagged - 1))
+        if tagged < channels:
+            samples.append((True, tagged + 1))
+        if not alternating:
+            samples.append((True, tagged))
+
+        for pulse, tagged_next in samples:
+            for pair in (False, True):
+                count_next, second_next, pulse_lost = fifo_cycle(count, second, pulse, pair)
+                lost |= pulse_lost
+                deepest = max(deepest, count_next)
+                state = (count_next, second_next, tagged_next)
+                if state not in seen:
+                    seen.add(state)
+                    pending.append(state)
+    return deepest, lost
+
+
+def test_fifo_never_overflows():
+    """A channel never tags on two visits in a row, and the port serves one pulse every two cycles."""
+    deepest, lost = deepest_fifo(CHANNELS)
+    print(f"deepest FIFO {deepest} of {FIFO_DEPTH} entries")
+    assert deepest == 13 and not lost
+
+    # Reach the bound: every channel tags in one crossing while a selection pair starts with the first pulse
+    count, second, peak = 0, False, 0
+    for cycle in range(2 * CHANNELS):
+        count, second, _ = fifo_cycle(count, second, cycle < CHANNELS, cycle == 0)
+        peak = max(peak, count)
+    assert peak == deepest
+
+    # Without the peak rule the same port loses pulses
+    assert deepest_fifo(CHANNELS, alternating=False)[1]
