@@ -1,0 +1,105 @@
+# bcid build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 4
+LANES ?= 3
+BUILD_DIR ?= build/bcid
+SIGNOFF_DIR ?= build/signoff
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR NUM_THREADS LANES
+export TMPDIR := /tmp
+
+KEY_DIR := $(BUILD_DIR)/keys
+LOG_DIR := $(BUILD_DIR)/logs
+RTL_FILES := $(shell cat rtl/files.f)
+OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
+
+.PHONY: all synth floorplan pdn scan place cts groute route final views timing bench early check signoff ci FORCE
+all: place
+
+# Keep a key for each stage
+# A key hashes the stage's own files and the key of the stage before it. It is rewritten only when that hash
+# changes, so a fresh checkout with new file dates rebuilds nothing whose content is the same.
+define stage_key
+$(KEY_DIR)/$(1).key: $(if $(3),$(KEY_DIR)/$(3).key) FORCE
+	@mkdir -p $(KEY_DIR)
+	@{ echo "$(1) LANES=$(LANES)"; sha256sum $(2); $(if $(3),cat $(KEY_DIR)/$(3).key;) } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "make: $(1) inputs changed"; fi
+endef
+
+$(eval $(call stage_key,synth,flow/synth.tcl flow/platform.tcl rtl/files.f $(RTL_FILES)))
+$(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/platform.tcl,synth))
+$(eval $(call stage_key,pdn,flow/pdn.tcl flow/platform.tcl,floorplan))
+$(eval $(call stage_key,scan,flow/scan_swap.tcl flow/platform.tcl,pdn))
+$(eval $(call stage_key,place,flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/platform.tcl constraints/bcid_func.sdc,scan))
+$(eval $(call stage_key,cts,flow/cts.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,place))
+$(eval $(call stage_key,groute,flow/groute.tcl flow/platform.tcl constraints/bcid_func.sdc,cts))
+$(eval $(call stage_key,route,flow/droute.tcl flow/platform.tcl,groute))
+$(eval $(call stage_key,final,flow/final.tcl flow/stream_gds.py flow/platform.tcl constraints/bcid_func.sdc,route))
+
+# Synthesize
+$(BUILD_DIR)/1_synth.v: $(KEY_DIR)/synth.key
+	@mkdir -p $(LOG_DIR)
+	yosys -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+
+# Run an OpenROAD stage from the previous database
+define openroad_stage
+$(BUILD_DIR)/$(1): $(KEY_DIR)/$(2).key $(BUILD_DIR)/$(3)
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/$(4) 2>&1 | tee $(LOG_DIR)/$(basename $(1)).log
+endef
+
+$(eval $(call openroad_stage,2_floorplan.odb,floorplan,1_synth.v,floorplan.tcl))
+$(eval $(call openroad_stage,3_pdn.odb,pdn,2_floorplan.odb,pdn.tcl))
+$(eval $(call openroad_stage,4_scan.odb,scan,3_pdn.odb,scan_swap.tcl))
+$(eval $(call openroad_stage,5_place.odb,place,4_scan.odb,place.tcl))
+$(eval $(call openroad_stage,6_cts.odb,cts,5_place.odb,cts.tcl))
+$(eval $(call openroad_stage,7_groute.odb,groute,6_cts.odb,groute.tcl))
+$(eval $(call openroad_stage,8_route.odb,route,7_groute.odb,droute.tcl))
+$(eval $(call openroad_stage,9_final.odb,final,8_route.odb,final.tcl))
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+scan: $(BUILD_DIR)/4_scan.odb
+place: $(BUILD_DIR)/5_place.odb
+cts: $(BUILD_DIR)/6_cts.odb
+groute: $(BUILD_DIR)/7_groute.odb
+route: $(BUILD_DIR)/8_route.odb
+final: $(BUILD_DIR)/9_final.odb
+
+# Write the hand-off views, one session a corner
+views: $(BUILD_DIR)/9_final.odb
+	@mkdir -p $(LOG_DIR)
+	for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log; done
+
+# Report SS timing of the latest database, or of TIMING_DB
+TIMING_DB ?= $(lastword $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 5_place.odb 6_cts.odb 7_groute.odb 8_route.odb 9_final.odb)))
+timing:
+	@test -n "$(TIMING_DB)" || { echo "make: no database to time, run make synth first"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports
+	TIMING_DB=$(TIMING_DB) $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/reports/timing_$(basename $(notdir $(TIMING_DB))).txt
+
+# Check the design and bench
+bench:
+	signoff run signoff/bcid.toml --only lock,design,bench --out $(SIGNOFF_DIR)/bcid.bench -j $(NUM_THREADS)
+
+# Check constraints and taps on the placed database
+early: $(BUILD_DIR)/5_place.odb
+	signoff run signoff/bcid.toml --early $(BUILD_DIR)/5_place.odb --out $(SIGNOFF_DIR)/bcid.early -j $(NUM_THREADS)
+
+# Hold the placed design to the floorplan and scan targets
+check: $(BUILD_DIR)/5_place.odb
+	FLOORPLAN_DB=$(BUILD_DIR)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_floorplan.txt
+
+# Run every sign-off check on the final database
+signoff: $(BUILD_DIR)/9_final.odb
+	signoff run signoff/bcid.toml --out $(SIGNOFF_DIR)/bcid -j $(NUM_THREADS)
+
+# Run what continuous integration needs
+ci: bench early check
+
+FORCE:

@@ -1,0 +1,68 @@
+include = "signoff/bcid.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bcid/1_synth.v"
+odb = "build/bcid/9_final.odb"
+gds = "build/bcid/9_final.gds"
+
+# scan ports in the functional mode, at the budgets of the other ports of each chain's clock
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bcid_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bcid_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops before placement, and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "asynchronous active-low resets, each entering a two-flop reset synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the reset synchronizers are bypassed, and the tester changes the resets only while the clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request_q*", "u_regport.ack_q*"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_write_q*", "u_regport.hold_addr_q*", "u_regport.hold_wdata_q*", "u_regport.rdata_q*"]
+reason = "command and write data stay still while the request is high, and read data while the acknowledge is high; the core captures the command on the synchronized request and the control side the read data on the synchronized acknowledge"
