@@ -18,7 +18,7 @@ set_platform_dont_use
 # Read the functional constraints with the scan controls free
 # Left free, scan_en and test_mode let placement and repair see the shift and capture paths too.
 set flow_both_modes 1
-read_sdc $func_sdc
+read_checked_sdc $func_sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -77,9 +77,14 @@ puts "place: global placement done at [expr {[clock seconds] - $start}] s"
 source [file join [file dirname [info script]] scan_stitch.tcl]
 puts "place: scan chains stitched"
 
+# Check constraints, macros and supplies
+global_connect
+check_flow_design
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+global_connect
 puts "place: repair_design done at [expr {[clock seconds] - $start}] s"
 
 # Legalize

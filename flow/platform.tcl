@@ -112,3 +112,69 @@ proc set_platform_dont_use {} {
 proc make_platform_tracks {} {
   source $::platform_dir/openRoad/make_tracks.tcl
 }
+
+# Read constraints and stop on a name that matches nothing
+# OpenSTA only warns when an SDC command matches no object, so every warning printed while the file is read stops the
+# stage.
+proc read_checked_sdc {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $messages]
+  if {[llength $warnings]} {
+    error "constraints: [llength $warnings] warnings while reading $file"
+  }
+}
+
+# Stop on unconstrained endpoints, illegal macros and open supplies
+proc check_flow_design {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set setup_report [string trim [sta::redirect_string_end]]
+  if {$setup_report ne ""} {
+    puts $setup_report
+    error "check: timing setup is incomplete"
+  }
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "check: [$inst getName] [[$iterm getMTerm] getName] has no supply net"
+        incr open_supplies
+      }
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  if {$open_supplies} {
+    error "check: $open_supplies supply pins are not connected"
+  }
+
+  set illegal 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" \
+        || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "check: macro [$inst getName] is not fixed inside the core"
+      incr illegal
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts "check: macro [$inst getName] overlaps [$other getName]"
+        incr illegal
+      }
+    }
+  }
+  if {$illegal} {
+    error "check: $illegal macro placement faults"
+  }
+  puts "check: constraints complete, [llength $macros] macros legal, every supply pin connected"
+}
