@@ -17,7 +17,7 @@ LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES := $(shell cat rtl/files.f)
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan place cts groute route final views timing bench early check signoff ci FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route final views timing bench function model-test xprop scan-shift early check signoff ci FORCE
 all: place
 
 # Keep a key for each stage
@@ -87,19 +87,39 @@ timing:
 bench:
 	signoff run signoff/bcid.toml --only lock,design,bench --out $(SIGNOFF_DIR)/bcid.bench -j $(NUM_THREADS)
 
+# Check the bench's coverage and mutants too
+function:
+	signoff run signoff/bcid.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bcid.function -j $(NUM_THREADS)
+
+# Test the reference model
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# Simulate reset in four states
+xprop:
+	scripts/run_xprop.sh
+
+# Shift a pattern through every scan chain
+scan-shift: $(BUILD_DIR)/5_place.odb
+	scripts/scan_shift.sh $(BUILD_DIR)/5_place.odb
+
 # Check constraints and taps on the placed database
 early: $(BUILD_DIR)/5_place.odb
 	signoff run signoff/bcid.toml --early $(BUILD_DIR)/5_place.odb --out $(SIGNOFF_DIR)/bcid.early -j $(NUM_THREADS)
 
 # Hold the placed design to the floorplan and scan targets
+# The check runs once more on a copy with a macro mirrored and a pin moved, where it must fail.
 check: $(BUILD_DIR)/5_place.odb
 	FLOORPLAN_DB=$(BUILD_DIR)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_floorplan.txt
+	$(OPENROAD) tests/cases/floorplan_faults.tcl 2>&1 | tee $(LOG_DIR)/floorplan_faults.log
+	! FLOORPLAN_DB=$(BUILD_DIR)/tests/floorplan_faults.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_faults.log 2>&1
+	@echo "check: the floorplan check failed on the faulty copy, as it must"
 
 # Run every sign-off check on the final database
 signoff: $(BUILD_DIR)/9_final.odb
 	signoff run signoff/bcid.toml --out $(SIGNOFF_DIR)/bcid -j $(NUM_THREADS)
 
 # Run what continuous integration needs
-ci: bench early check
+ci: model-test xprop function place check early
 
 FORCE:

@@ -66,3 +66,13 @@ reason = "four-phase request and acknowledge of the register port, each through 
 scheme = "qualified"
 from = ["u_regport.hold_write_q*", "u_regport.hold_addr_q*", "u_regport.hold_wdata_q*", "u_regport.rdata_q*"]
 reason = "command and write data stay still while the request is high, and read data while the acknowledge is high; the core captures the command on the synchronized request and the control side the read data on the synchronized acknowledge"
+
+[[coverage.exclude]]
+module = "bcid_hist"
+text = ["end else if (lost & (overflow_q != 16'hFFFF)) begin"]
+reason = "no sample stream can overflow the pulse FIFO: a channel never tags on two visits in a row and the port serves one read-modify-write every two cycles, so the FIFO holds at most 13 of its 16 entries (tests/test_model.py, test_fifo_never_overflows)"
+
+[[coverage.exclude]]
+module = "bcid_select"
+text = ["default: begin"]
+reason = "the state register only takes the five codes of the scan sequence, so no input leads to its default arm"
