@@ -9,8 +9,11 @@ first check. The fixed plan was checked again, and cases S1 to S5 come from
 that second check. Each case held for the plan as it stood, and the fixes
 are part of :doc:`specification` and :doc:`interface`.
 
-Bench runs are named by their ``+test=`` argument. Sign-off checks are named
-by the check of ``signoff``.
+The last column names what covers each case. Bench runs of ``tb/bcid_tb.sv``
+are named by their ``+test=`` argument, model tests by their function in
+``tests/test_model.py``, and sign-off checks by their name in ``signoff``.
+``scripts/run_xprop.sh`` is the four-state reset simulation and
+``scripts/scan_shift.sh`` the scan shift through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,8 @@ by the check of ``signoff``.
      - high
      - Each per-channel value is taken from the newest in-flight sample of
        the channel, for all spacings up to the history write.
-     - ``+test=forwarding`` (one channel returning after 1 to 8 cycles)
+     - ``+test=forwarding`` (one channel returning after 1 to 12 cycles),
+       ``test_channel_order_does_not_matter``
    * - R2
      - The ratio unit took p = s[m−1], a tail sample, while f[m−1] peaks with
        the pulse on the centre tap (sample m−3). Then 8·s[m−3] > p and each
@@ -49,7 +53,7 @@ by the check of ``signoff``.
      - A 256-cycle sweep zeros both RAMs after the core reset, with the lanes
        and the register port held off until it ends. The clock gates are open
        while its domain is in reset.
-     - four-state reset simulation, ``+test=reset_core``
+     - ``scripts/run_xprop.sh``, ``+test=reset_core``
    * - R4
      - The spare latency cycle could go to the register file read, which is
        fixed at one cycle, or to the multiplier, which moved the history write
@@ -57,7 +61,8 @@ by the check of ``signoff``.
      - medium
      - The spare cycle may go only to the multiplier or the sum, and the
        forwarding window grows with it.
-     - ``+test=workload`` (``result_latency_cycles``), ``+test=forwarding``
+     - ``+test=workload`` (``result_latency_cycles``), ``+test=forwarding``,
+       signoff ``goals``
    * - R5
      - The selection reads word 58, and before its clear the FIFO reads the
        same word, adds a pulse and writes it back. The clear then erases a
@@ -65,7 +70,7 @@ by the check of ``signoff``.
      - high
      - The selection's read and clear are a locked pair like the
        read-modify-write. Priority only decides who takes an idle port.
-     - ``+test=selection`` (scans under the heaviest legal traffic)
+     - ``+test=selection`` (a scan under the heaviest legal traffic)
    * - R6
      - A core reset one cycle after the core raised its acknowledge drops it
        within 3 to 4 ns. The control side sees no acknowledge or a short one
@@ -81,14 +86,16 @@ by the check of ``signoff``.
      - high
      - In shift only ``test_mode`` is held. ``scan_en`` is a timed input with
        5 ns on both clocks.
-     - signoff timing in mode shift
+     - signoff ``sdc``, ``constrained`` and ``slack`` in mode shift,
+       ``scripts/scan_shift.sh``
    * - R8
      - With a long period, two bins of one channel saturate at 65,535 and the
        tie goes to the lower bin, the wrong phase.
      - medium
      - The period is a 21-bit count of cycles, so no count can saturate
        within one period and its scan.
-     - model test of the bound, ``+test=saturate`` (selection stopped)
+     - ``test_period_keeps_counts_below_saturation``, ``+test=saturate``
+       (selection stopped)
    * - R9
      - One stage from the product registers through the reduction, a 20-bit
        adder, the shift, the saturation and 40 um to the history RAM takes
@@ -96,7 +103,7 @@ by the check of ``signoff``.
      - high
      - The sum is registered in S4, and the shift and history write take S5.
        The result is sampled outside on the eighth edge.
-     - signoff early timing on the placed database, signoff timing
+     - signoff ``slack``, ``+test=workload`` (``result_latency_cycles``)
    * - R10
      - The register-port inputs crossed from the pins into core flops under a
        one-period ``set_max_delay``, which counts the 5 ns input delay and
@@ -104,7 +111,7 @@ by the check of ``signoff``.
      - high
      - Each register-port signal is registered in ``ctl_clk`` flops at the
        north pins, so each crossing runs from flop to flop.
-     - signoff timing and clock-domain crossings
+     - signoff ``crossings``, ``exceptions`` and ``slack``
    * - R11
      - A ratio step in one stage (boundary mux with wire, product, 20-bit
        compare) takes about 1,100 ps in LVT, and the read-port endpoint
@@ -112,16 +119,17 @@ by the check of ``signoff``.
      - high
      - Each step is two stages, a boundary read into ``bound_q`` and a
        multiply and compare, ten stages in all, starting in LVT.
-     - signoff timing, read-port report
+     - signoff ``slack``, the read-port report of
+       ``flow/report_timing.tcl``
    * - R12
      - With the M9 straps as the supply pins, sign-off feeds the whole length
        of each strap and reads a few tenths of a percent, while the chip
        joins the block's grid at its edges.
      - medium
      - IR drop is computed with each rail fed only at the north and south
-       ends of its M9 straps. If the histogram RAM pairs show the worst drop,
-       they are moved apart.
-     - signoff ir with those sources
+       ends of its M9 straps. If the south pair of histogram RAMs shows the
+       worst drop, the two are moved apart.
+     - signoff ``ir``
    * - S1
      - Coefficients 8, 20, 31, 20, 8, shift 4 and samples 200, 700, 1000,
        600, 200 give filtered values 1762, 3156, 3762 and 3012. Saturated to
@@ -130,7 +138,7 @@ by the check of ``signoff``.
      - high
      - The upper f bits are kept per channel and all comparisons use the
        unsaturated value. Only the energy is clamped.
-     - ``+test=saturate`` (large pulses), model test
+     - ``+test=saturate`` (large pulse), ``test_large_pulse_tags_true_peak``
    * - S2
      - After a control reset, a histogram read from before the reset was
        still waiting and its acknowledge could answer a new write.
@@ -144,17 +152,19 @@ by the check of ``signoff``.
      - high
      - A per-channel ``filled`` flag. The first visit takes its incoming
        sample as history and its f as the earlier filtered values.
-     - ``+test=reset_core``, ``+test=workload``
+     - ``+test=reset_core``, ``+test=workload``,
+       ``test_flat_input_never_tags``
    * - S4
      - A pulse with a = b = 0 passes all five search steps and always goes to
        bin 31.
      - medium
      - The search uses a = b = 1 when both are 0.
-     - ``+test=phases``
+     - ``+test=phases``, ``test_zero_neighbours_search_as_equal``
    * - S5
      - ``out_phase`` was ambiguous after a phase change, because the index
        of f[m] and of f[m−1] can differ.
      - medium
      - ``out_phase`` is the index used for f[m−1], kept per channel with the
        same forwarding as the other per-channel values.
-     - ``+test=selection``, ``+test=regmap``
+     - ``+test=phases``, ``+test=selection``, ``+test=regmap``,
+       ``test_phase_after_change_is_index_of_previous_value``

@@ -4,8 +4,9 @@ Interface
 The block has one sample port and one result port per lane on ``clk``, a
 register port on ``ctl_clk``, and the scan controls. Vectors are packed with
 lane 0 in the low bits, so field ``x`` of lane i of a port of width w per lane
-is bits w·i + w − 1 to w·i. ``LANES`` is 4 by default. The function behind
-these ports is given in :doc:`specification`.
+is bits w·i + w − 1 to w·i. The block is built with ``LANES`` = 3, so
+``in_sample``, for example, is 30 bits wide. The function behind these ports
+is given in :doc:`specification`.
 
 Ports
 -----
@@ -219,10 +220,12 @@ source must keep to these rules:
 * ``in_parity`` makes the number of ones in ``in_sample`` and ``in_parity``
   odd.
 
-The rules size the histogram FIFO and the selection scan, not the pipeline. A
-stream that breaks them (for example one channel repeated within a crossing)
-still gives the model's result for each sample, and only the FIFO can
-overflow, which is counted.
+The rules size the selection period and the wait of a histogram read, not the
+pipeline or the histogram FIFO. A stream that breaks them (for example one
+channel repeated within a crossing) still gives the model's result for each
+sample. It cannot overflow the FIFO either, because no sample stream can, as
+derived in :doc:`specification` under Throughput and FIFO depth. It can keep
+the histogram port busy, and register-port histogram reads then wait.
 
 When ``in_valid`` is 0 the other ``in_*`` ports are ignored and nothing is
 counted. A sample with a parity error is counted in the parity error count
@@ -303,8 +306,8 @@ Register map
 
 Addresses are 16-bit word addresses, and registers are 32 bits wide. Bits
 outside a field read as 0 and are ignored on a write. An unmapped address
-reads as 0 and ignores writes. Lane addresses of a lane at or above
-``LANES`` are unmapped. All reset values are 0. Access R/W is read and write,
+reads as 0 and ignores writes. The lane blocks and histogram counts of lanes
+3 and above are unmapped. All reset values are 0. Access R/W is read and write,
 R is read only (writes ignored), and RC is read only with a write of any data
 clearing the register.
 
@@ -351,7 +354,7 @@ Global registers
      - R/W
      - 0
    * - 0x1000
-     - selection period in ``clk`` cycles, 0 stops the selection
+     - selection period in ``clk`` cycles, 0 stops the period count
      - 20:0
      - R/W
      - 0
@@ -381,8 +384,9 @@ completes only when the sweep ends.
 Lane registers
 ~~~~~~~~~~~~~~
 
-Lane i (0 to ``LANES`` − 1) has a block at base 0x0100 + 0x100 · i. Offsets
-0x05 to 0x1F, 0x38 to 0x3F and 0x58 to 0xFF are unmapped.
+Lane i (0 to 2) has a block at base 0x0100 + 0x100 · i, so the lane blocks
+are at 0x0100, 0x0200 and 0x0300. Offsets 0x05 to 0x1F, 0x38 to 0x3F and
+0x58 to 0xFF are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -441,14 +445,17 @@ Histogram counts
      - Bits
      - Access
      - Reset
-   * - 0x8000 + 0x400 · i + 32 · c + b (lane i, channel c = 0 to 23, bin b)
+   * - 0x8000 + 0x400 · i + 32 · c + b (lane i = 0 to 2, channel c = 0 to
+       23, bin b)
      - count of bin b, saturating at 65,535
      - 15:0
      - R
      - 0 after the sweep
 
-A histogram read uses the lane's histogram port and does not clear the count.
-Channel fields 24 to 31 within a lane are unmapped and do not use the port.
+The counts of the three lanes lie at 0x8000 to 0x8BFF. A histogram read uses
+the lane's histogram port and does not clear the count. Channel fields 24 to
+31 within a lane and the addresses from 0x8C00 up are unmapped and do not use
+the port.
 
 Where requests meet
 -------------------
@@ -500,7 +507,8 @@ captured before ``reg_req`` rises uses the old value, a sample captured after
        same cycle as an increment returns the old value.
    * - pulse arriving at a FIFO that holds 16 entries
      - The pulse is kept when an entry leaves in the same cycle. Otherwise
-       it is lost and the FIFO overflow count is incremented.
+       it is lost and the FIFO overflow count is incremented. No sample
+       stream can fill the FIFO, so neither case occurs.
    * - period write while a scan runs or a scan request is kept
      - The running scan completes, and so does a kept request. The count
        restarts from 0 with the new period, and a period of 0 stops it.
@@ -524,12 +532,14 @@ The control domain keeps working throughout.
 * An acknowledge that is already raised stays up until ``reg_req`` falls.
   The access it answers was made before the reset, so a write of that access
   is cleared by the reset like the rest of the configuration.
+* An access that has not been acknowledged is abandoned, including a
+  histogram read that is waiting for the port. While ``reg_req`` stays 1,
+  the core makes the access again after the sweep with the address and data
+  that were presented, and acknowledges it. A write then lands in the freshly
+  reset registers, and a histogram read returns the count at that time (0
+  unless pulses have been counted since).
 * A request that reaches the core during the reset or the sweep waits, and
-  the core makes the access after the sweep with the address and data that
-  were presented. A write then lands in the freshly reset registers.
-* A histogram read that is waiting for the port when the reset is asserted
-  is made after the sweep and returns the count at that time (0 unless pulses
-  have been counted since).
+  the core makes the access after the sweep in the same way.
 
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -537,20 +547,24 @@ Control reset alone
 ``reg_ack`` and ``reg_rdata`` go to 0 two or three ``ctl_clk`` edges after
 ``ctl_rst_n`` falls, and ``reg_req`` is ignored until the reset is released.
 The synchronized copy in ``clk`` clears the core acknowledge and read data and
-cancels a waiting access, and no access is made for a cancelled request. The
-lanes, histograms, selection unit and configuration are not touched, so
-results continue without a gap. A write that the core made before the
-cancellation stands, so a write whose request was raised before the reset
-either has been made in full or not at all.
+cancels any access that has not been acknowledged, and no access is made for
+a cancelled request. The lanes, histograms, selection unit and configuration
+are not touched, so results continue without a gap. A write that the core
+made before the cancellation stands, so a write whose request was raised
+before the reset either has been made in full or not at all. If ``reg_req``
+is still 1 when the control reset ends, it is taken as a new request with the
+address and data on the pins at that time, and it is made and acknowledged
+normally.
 
 Control reset while an access waits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A histogram read can wait for the histogram port or for its read data. If the
 control reset is asserted then, the read is cancelled and not acknowledged.
-The first request after the reset is served as its own access. A write made
-after the reset is carried out and acknowledged as a write, and no read data
-from before the reset can acknowledge it.
+The first request after the reset, including one still held when the reset
+ends, is served as its own access. A write made after the reset is carried
+out and acknowledged as a write, and no read data from before the reset can
+acknowledge it.
 
 First access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,12 +3,12 @@ Freeport-BCID specification
 
 Freeport-BCID (module ``bcid``) is the bunch-crossing identification and
 sample-phase optimizer of a calorimeter trigger filter chip. The chip carries
-two of these blocks, for 192 towers. The block is hardened as one flat ASAP7
-macro at 1.0625 GHz (941 ps) at SS, 0.63 V and 100 C, with about 50,000 placed
-cells and eight SRAM macros.
+two of these blocks. The block is hardened as one flat ASAP7 macro at
+1.0625 GHz (941 ps) at SS, 0.63 V and 100 C, with three lanes and six SRAM
+macros.
 
-Each of four lanes takes a time-multiplexed stream of 24 channels, one 10-bit
-tower sample per cycle. A lane subtracts the channel's pedestal, filters the
+Each lane takes a time-multiplexed stream of 24 channels, one 10-bit tower
+sample per cycle. A lane subtracts the channel's pedestal, filters the
 channel's last five samples with a five-tap FIR filter and tags a peak in the
 filtered values. For each sample it reports the channel, the tag, the energy
 and the phase index. A tagged pulse that is not pileup is also placed in one of
@@ -22,10 +22,18 @@ beam"). Each link word carries one odd parity bit, and parity errors are
 flagged and counted, as in *Pre-Production Validation of the ATLAS Level-1
 Calorimeter Trigger System*, section IV.D.
 
-The lane count is the parameter ``LANES`` (4 by default, 3 to 5 accepted after
-trial synthesis). ``CHANNELS`` is fixed at 24. The figures in this document
-assume four lanes. The ports, the register map and the cases where requests
-meet are specified in :doc:`interface`.
+The lane count is the parameter ``LANES``, which is 3 by default. The RTL also
+elaborates with 4 and 5 lanes, and ``CHANNELS`` is fixed at 24. The chip plan
+has four lanes and estimates about 50,000 placed cells with eight SRAM macros.
+The first synthesis with ``flow/synth.tcl`` (flat, SS library, mapped for delay)
+gave 58,282 cells at three lanes, 76,089 at four and 93,006 at five, as
+recorded in ``runs/r01_lane_count.rst``. The estimate was therefore low at
+every lane count, by 17% at three lanes. Three lanes come nearest, so the
+block is built with ``LANES`` = 3, six SRAM macros and 18 register-file read
+ports. A block then carries 72 channels, and two blocks carry 144 towers
+rather than the 192 of the chip plan. The figures in this document assume
+three lanes. The ports, the register map and the cases where requests meet
+are specified in :doc:`interface`.
 
 .. list-table:: Units
    :header-rows: 1
@@ -43,7 +51,7 @@ meet are specified in :doc:`interface`.
      - pulse FIFO, read-modify-write, histogram RAM and its port arbiter
    * - register file (``bcid_regfile``)
      - one
-     - 32 coefficient sets and 31 ratio boundaries, one write port and 24
+     - 32 coefficient sets and 31 ratio boundaries, one write port and 18
        read ports
    * - selection unit (``bcid_select``)
      - one
@@ -97,18 +105,21 @@ reset synchronized into ``clk``. A core reset therefore clears the
 configuration (register file, thresholds, shifts, pedestals, phase indices,
 selection period and minimum) together with the counters, the per-channel
 state and the samples in flight, and you must program the block again after
-it. It does not disturb the control domain. A register access that meets the
-reset is held off until the sweep ends, and an acknowledge that is already
-raised stays up.
+it. It does not disturb the control domain. An access that has not been
+acknowledged is abandoned, and while its request stays up the access is made
+after the sweep. An acknowledge that is already raised stays up until the
+request falls.
 
 The control reset clears the register-port flops in ``ctl_clk`` (``reg_ack``
 and ``reg_rdata`` go to 0) but not the holding registers for address, write
 data and direction. Its synchronized copy in ``clk`` clears the core
-acknowledge and read data and cancels any access that is waiting for the
-histogram port or for its read data, so that no acknowledge from before the
-reset can answer a request made after it. The lanes, the histograms and the
-selection unit keep working through a control reset. The outcome of each
-access that meets a reset is given in :doc:`interface`.
+acknowledge and read data and cancels any access that has not been
+acknowledged, such as a histogram read waiting for the port or for its read
+data, so that no acknowledge from before the reset can answer a request made
+after it. A request that is still held when the control reset ends is taken
+as a new request. The lanes, the histograms and the selection unit keep
+working through a control reset. The outcome of each access that meets a
+reset is given in :doc:`interface`.
 
 Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~
@@ -149,8 +160,10 @@ tester drives reset directly, and the SRAM enables (``ce_in``, ``we_in``,
 ``scan_en`` in both modes, so capture also tests the gating logic. Full scan
 uses nine chains, eight on ``clk`` and one on ``ctl_clk``, stitched by
 placement after global placement. No chain ends on the first stage of a
-synchronizer. The RTL declares ``scan_in`` and ``scan_out`` and ties
-``scan_out`` low, and the flow connects them.
+synchronizer. In the placement run, ``flow/scan_stitch.tcl`` built eight
+``clk`` chains of 1,112 or 1,113 flops and a ``ctl_clk`` chain of 132 flops
+(``build/bcid/reports/scan_chains.txt``). The RTL declares ``scan_in`` and
+``scan_out`` and ties ``scan_out`` low, and the flow connects them.
 
 Lane pipeline
 -------------
@@ -335,12 +348,14 @@ per channel, four to a word. The count of bin b of channel c sits in word
 c × 8 + b / 4, bits 16·(b mod 4) + 15 to 16·(b mod 4). Words 192 to 255 are not
 used. Counts saturate at 65,535.
 
-Pulses from the ratio unit enter a 16-entry FIFO. A pulse that finds 16
-entries in the FIFO is lost and counted in the lane's FIFO overflow count. The
-head of the FIFO is served by a read-modify-write that reads the word in one
-cycle and writes the incremented count in the next. The port is locked for
-both cycles, so no other access can come between them, and a following
-read-modify-write of the same word reads the written value. The selection
+Pulses from the ratio unit enter a 16-entry FIFO, which no sample stream can
+fill (see Throughput and FIFO depth below). The lane's FIFO overflow count is
+kept as a guard. It would count a pulse that found 16 entries with none
+leaving in the same cycle. The head of the FIFO is served by a
+read-modify-write that reads the word in one cycle and writes the incremented
+count in the next. The port is locked for both cycles, so no other access can
+come between them, and a following read-modify-write of the same word reads
+the written value. The selection
 unit's read and clear of a word is a locked pair of the same kind. A
 register-port histogram read takes one port cycle.
 
@@ -355,10 +370,12 @@ The selection unit is shared by all lanes. Its period counter counts ``clk``
 cycles while the selection period (21 bits) is not 0. When it has counted a
 full period it requests a scan and starts counting again. A request made while
 a scan runs is kept, and the next scan starts when the running one ends. The
-counter does not run during the sweep.
+counter does not run during the sweep. A write of the period restarts the
+count from 0, and a period of 0 stops it. A running scan and a kept request
+both complete after such a write.
 
-A scan visits lane 0 to ``LANES`` − 1, channel 0 to 23 and word 0 to 7 in that
-order. For each word it reads the word and clears it in the next cycle as a
+A scan visits lane 0 to 2, channel 0 to 23 and word 0 to 7 in that order.
+For each word it reads the word and clears it in the next cycle as a
 locked pair, and it keeps the largest count of the channel with the lowest bin
 on a tie. After the eighth word it writes that bin to the channel's phase
 index if the largest count is at least the minimum count and above 0, so an
@@ -371,7 +388,7 @@ Register file
 The register file holds 32 coefficient sets of five 6-bit signed coefficients
 (960 flops) and 31 boundaries of 8 bits (248 flops). Each word has a clock
 gate (``bcid_clock_gate``), opened by its write and by the core reset. It has
-one write port, from the register port, and 24 read ports. Each lane reads one
+one write port, from the register port, and 18 read ports. Each lane reads one
 coefficient set (32:1 by the channel's phase index) and one boundary per search
 step. Each boundary bit therefore feeds one step mux in each lane, and each
 coefficient bit feeds one coefficient mux in each lane.
@@ -423,13 +440,12 @@ Counters at saturation
    then takes the lowest of the saturated bins. The 21-bit period keeps the
    counts below saturation under the input rules (see the derivation below).
 
-FIFO overflow
-   Under the input rules the FIFO holds at most 13 entries. A stream that
-   repeats channels within a crossing or breaks the rule of 24 valid cycles
-   in 26 can fill it, and a pulse that finds it full is counted and lost.
-   Such a stream still gives the model's results on the result stream,
-   because the lane pipeline does not stall. While the FIFO stays non-empty,
-   register-port histogram reads and selection scans wait.
+Streams that break the input rules
+   A stream that repeats channels within a crossing or breaks the rule of 24
+   valid cycles in 26 still gives the model's results on the result stream,
+   because the lane pipeline does not stall, and it cannot overflow the FIFO.
+   It can keep the FIFO non-empty, and register-port histogram reads and
+   selection scans then wait.
 
 First visit after reset
    The ``filled`` flag makes the first visit of a channel use its incoming
@@ -447,9 +463,8 @@ south and data flowing from west to east.
 
                      north: ctl_clk, ctl_rst_n, reg_*
        +-------------------------------------------------------------+
-       | [history 3][history 2]  control  [histogram 3][histogram 2] |
-       |  lane 3  ->  input  FIR  peak  ratio  histogram  output  -> |
-       |  lane 2                                                     |
+       | [history 2]        control       [histogram 2]              |
+       |  lane 2  ->  input  FIR  peak  ratio  histogram  output  -> |
      W |       register file (coefficients | boundaries), selection  | E
        |  lane 1                                                     |
        |  lane 0                                                     |
@@ -457,11 +472,10 @@ south and data flowing from west to east.
        +-------------------------------------------------------------+
                      south: test_mode, scan_en, scan_in, scan_out
 
-The register file and the selection unit sit in the middle band between lanes
-1 and 2, with the coefficient sets toward the filters and the boundaries toward
-the ratio units. No lane is then more than about a quarter of the die height
-from its read ports. The register-port core logic sits under the north pins
-between the macros.
+The register file and the selection unit sit in the band between lanes 1 and
+2, with the coefficient sets toward the filters and the boundaries toward the
+ratio units. The register-port core logic sits under the north pins between
+the macros of lane 2.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -481,10 +495,12 @@ between the macros.
      - east half, beside the ratio and histogram logic
 
 The macros of lanes 0 and 1 are flush with the south core edge in orientation
-R0, and those of lanes 2 and 3 flush with the north edge in MX. All macro pins
-are on the left edge on M4, so the pins face west toward their logic, with a
+R0, with lane 0 to the west of lane 1 in each pair. The macros of lane 2 are
+flush with the north edge in MX, above those of lane 0. All macro pins are on
+the left edge on M4, so the pins face west toward their logic, with a
 pin-access channel on that side and a halo around each macro. The floorplan
-script finds the macros by query.
+script (``flow/floorplan.tcl``) finds the macros by query and writes their
+positions to ``build/bcid/reports/floorplan.txt``.
 
 Pins are placed on the edges below, grouped by lane with lane 0 at the south
 end of the west and east edges.
@@ -495,13 +511,13 @@ end of the west and east edges.
 
    * - Edge
      - Pins
-     - Count (four lanes)
+     - Count (three lanes)
    * - west
      - ``clk``, ``rst_n``, ``in_*``
-     - 74
+     - 56
    * - east
      - ``out_*``
-     - 92
+     - 69
    * - north
      - ``ctl_clk``, ``ctl_rst_n``, ``reg_*``
      - 85
@@ -527,43 +543,48 @@ Static IR drop must stay within 3% of the supply (18.9 mV at 0.63 V) on each
 rail. It is computed with each rail fed only at the north and south ends of its
 M9 straps, where the chip grid joins them, because a grid fed along the whole
 length of its top straps hides the block's own drop. The SRAMs are taken as
-3 mW for each 256 × 64 and 2 mW for each 64 × 64 (20 mW for the block), and the
+3 mW for each 256 × 64 and 2 mW for each 64 × 64 (15 mW for the block), and the
 logic power comes from the activity of the sustained workload run. If the
-histogram RAM pairs show the worst drop, they are moved apart.
+south pair of histogram RAMs shows the worst drop, the two are moved apart.
 
 Sizes and margins
 -----------------
 
-The figures in this section are plan figures. The runs recorded under
-``runs/`` measure them, and the outline is refitted at RTL freeze from the
-measured area.
+Figures that come from a run are marked as run figures, with the script or
+report that gives them. All other figures in this section are plan figures.
 
 Core size
 ~~~~~~~~~
+
+``flow/floorplan.tcl`` sizes the core from the synthesized netlist and writes
+the result to ``build/bcid/reports/floorplan.txt``. The run figures below are
+from its run at three lanes on the netlist of the current ``flow/synth.tcl``.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Plan figure
-   * - standard cells, about 50,000 with scan flops
-     - 6,800 um²
-   * - growth from clock tree, repair and hold buffers (assumed)
-     - 12%, 7,616 um² routed
-   * - macros (4 × 8.36 × 28.0 + 4 × 16.72 × 42.0)
-     - 3,745 um²
-   * - core area at 56% (11,361 / 0.56)
-     - 20,290 um²
-   * - core at 3:2
-     - 174 × 116 um
+     - Figure
+   * - standard cells after synthesis, 53,871 cells (run figure)
+     - 6,930 um²
+   * - standard cells with a growth allowance of 20% for scan flops, the
+       clock tree and repair (plan figure)
+     - 8,316 um²
+   * - macros (3 × 8.36 × 28.0 + 3 × 16.72 × 42.0)
+     - 2,809 um²
+   * - core at 56%, with the taps and end caps that the script estimates
+       (run figure)
+     - 173.664 × 115.560 um from (2.16, 2.16)
+   * - die, 3:2 within 2% (run figure)
+     - 177.984 × 119.880 um
 
-Without the growth allowance the same cells give a core of 168 × 112 um. The
-first synthesis replaces the cell estimate, and the growth measured at
-routing replaces the 12%. Two histogram RAMs side by side with their pin
-channels take about 40 um of the 87 um east half, and two history RAMs about
-22 um of the 58 um west third. The south and north histogram RAMs leave about
-32 um of core height between them.
+Before growth the synthesized cells and the macros fill 48.5% of this core
+(run figure). The growth measured at routing replaces the 20% allowance when
+the outline is set at RTL freeze. In the floorplan run the two south histogram
+RAMs take about 44 um of the 87 um east half, the two south history RAMs about
+27 um of the 58 um west third, and the south and north histogram RAMs leave
+about 32 um of core height between them.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -618,8 +639,10 @@ Throughput and FIFO depth
 
 A lane at the bunch rate carries 24 × 40.08 MHz = 961.9 M samples per second,
 90.5% of the clock, within the input rule of at most 24 valid cycles in any 26
-(92.3%). The lane does not stall, so it delivers one result per accepted sample
-(``FIGURE lane_throughput_permille`` of 1000 planned).
+(92.3%). The lane does not stall, so it delivers one result per accepted
+sample. The workload run of the bench (``+test=workload``, run by the signoff
+``bench`` check at ``LANES`` = 3) measured ``FIGURE lane_throughput_permille``
+1000, against the specification's limit of 1000.
 
 The peak rule allows at most one pulse per channel every two crossings. At the
 peak rate a lane produces 24 pulses in 52 cycles, and each takes two port
@@ -630,29 +653,42 @@ next. In both cases 24 pulses arrive in 24 cycles while 12 are written, which
 leaves 12 entries, and a locked pair that had just started adds one. A FIFO of
 16 entries holds the 13 with a margin of three.
 
+The bound of 13 entries holds for any sample stream, including streams that
+break the rule of 24 valid cycles in 26 or repeat channels. A channel never
+tags on two visits in a row, and the port serves one read-modify-write every
+two cycles. The model test ``test_fifo_never_overflows`` in
+``tests/test_model.py`` visits every reachable state of the FIFO, its port and
+the peak rule with no input rule assumed, and finds at most 13 entries and no
+lost pulse. The FIFO overflow count is kept as a guard, and its increment is
+excluded from coverage for this reason.
+
 Selection scan time and period width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scan reads and clears 192 words in each of four lanes, 768 locked pairs or
-1,536 port cycles. Under the heaviest legal traffic the FIFO leaves 4 of every
-52 port cycles idle, so a lane takes about 384 × 52 / 4 = 4,990 cycles and a
-full scan about 20,000 cycles (19 us). With no pulse traffic a scan takes
-about 1,540 cycles.
+A scan reads and clears 192 words in each of three lanes, 576 locked pairs.
+The selection unit asks for one word at a time. With an idle port, ten cycles
+pass from one request to the next, four of them to compare the four counts of
+the word, so a scan with no pulse traffic takes about 5,800 cycles (5.5 us).
+Under the heaviest legal traffic the FIFO leaves only about 4 of every 52 port
+cycles idle, which can give the selection unit as little as one word in 52
+cycles. A lane then takes about 192 × 52 = 10,000 cycles and a full scan about
+30,000 cycles (28 us).
 
 A count must not saturate between two clears of its word, because two
 saturated bins tie and the lower one, the wrong phase, would win. A word can
 be cleared early in one scan and read late in the next, so the longest gap is
 one period plus one scan. A channel pulses at most once in 52 cycles on
 average. A 21-bit period (at most 2,097,151 cycles, 1.97 ms) gives at most
-(2,097,151 + 20,000) / 52 = about 40,700 counts, below 65,535. A 22-bit period
-would allow about 80,700 and could saturate.
+(2,097,151 + 30,000) / 52 = about 40,900 counts, below 65,535. A 22-bit period
+would allow about 81,200 and could saturate.
 
 Result latency
 ~~~~~~~~~~~~~~
 
 The tag for the peak f[m−1] rides on sample m. A sample captured in S0 at edge
 e0 has its result in the S7 register at edge e0 + 7, and the next stage samples
-it at e0 + 8. The plan figure for ``FIGURE result_latency_cycles`` is therefore
-8 against the specification's limit of 9. The one spare cycle may go to the
-multiplier or the sum if timing needs it, but not to the register file read, and
-the forwarding window then grows by one cycle.
+it at e0 + 8, so the planned latency is 8 cycles. The workload run of the
+bench measured ``FIGURE result_latency_cycles`` 8, against the specification's
+limit of 9. The one spare cycle may go to the multiplier or the sum if timing
+needs it, but not to the register file read, and the forwarding window then
+grows by one cycle.
