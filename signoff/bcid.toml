@@ -1,4 +1,4 @@
-include = "signoff/bcid.limits.toml"
+include = ["signoff/bcid.limits.toml", "signoff/bcid_power.toml"]
 design = "design.json"
 
 [files]
