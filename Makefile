@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 NUM_THREADS ?= 4
-LANES ?= 3
+LANES ?= 4
 BUILD_DIR ?= build/bcid
 SIGNOFF_DIR ?= build/signoff
 export FLOW_HOME ?= /opt/orfs/flow

@@ -5,7 +5,7 @@ import argparse
 import sys
 from dataclasses import dataclass, field
 
-LANES = 3
+LANES = 4
 CHANNELS = 24
 BINS = 32
 BOUNDARIES = 31

@@ -1,6 +1,6 @@
 // Bunch-crossing identification block
 module bcid #(
-  parameter LANES = 3
+  parameter LANES = 4
 ) (
   input  wire                clk,
   input  wire                rst_n,

@@ -1,6 +1,6 @@
 // Core register access
 module bcid_core_regs #(
-  parameter LANES = 3
+  parameter LANES = 4
 ) (
   input  wire                clk,
   input  wire                rst,

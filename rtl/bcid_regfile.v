@@ -1,6 +1,6 @@
 // Coefficient and boundary register file
 module bcid_regfile #(
-    parameter LANES = 3
+    parameter LANES = 4
 ) (
     input  wire                clk,
     input  wire                rst,

@@ -1,6 +1,6 @@
 // Phase selection unit
 module bcid_select #(
-  parameter LANES = 3
+  parameter LANES = 4
 ) (
   input  wire                clk,
   input  wire                rst,

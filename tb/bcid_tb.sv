@@ -3,7 +3,7 @@
 
 module bcid_tb;
 
-  localparam int LANES = 3;
+  localparam int LANES = 4;
   localparam int CHANNELS = 24;
   localparam int LANE_BITS = 36;
   localparam int LINE_BITS = LANES * LANE_BITS;
