@@ -64,7 +64,7 @@ set die_height [expr {((1.0 + $aspect_ratio) * $m + sqrt(pow((1.0 + $aspect_rati
 
 # Snap the core to sites and rows
 # The north edge must sit where the mirrored macros' M4 pins fall on M4 tracks, which holds for a row count of 4
-# modulo 8. The width then keeps the core area, so the outline may miss 3:2 by up to 2%.
+# modulo 8. The width follows from the 3:2 die, and the row count nearest the wanted core area is taken.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::site_name]
   if {$found ne "NULL"} {
@@ -73,9 +73,19 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set row_count [expr {int(round(($die_height - $m) / $row_height / 8.0 - 0.5)) * 8 + 4}]
+set first_rows [expr {int(round(($die_height - $m) / $row_height / 8.0 - 0.5)) * 8 + 4}]
+set best_error ""
+foreach rows [list [expr {$first_rows - 8}] $first_rows [expr {$first_rows + 8}]] {
+  set height [expr {$rows * $row_height}]
+  set sites [expr {int(round(($aspect_ratio * ($height + $m) - $m) / $site_width))}]
+  set error [expr {abs($sites * $site_width * $height - $core_area)}]
+  if {$best_error eq "" || $error < $best_error} {
+    set best_error $error
+    set row_count $rows
+    set site_count $sites
+  }
+}
 set core_height [expr {$row_count * $row_height}]
-set site_count [expr {int(round($core_area / $core_height / $site_width))}]
 set core_width [expr {$site_count * $site_width}]
 set die_width [expr {$core_width + $m}]
 set die_height [expr {$core_height + $m}]
