@@ -27,14 +27,15 @@ set_voltage_domain -power VDD -ground VSS
 
 # Define the core grid
 # The chip feeds the block only at the north and south ends of its M9 straps, so M9 takes as much width as its
-# 2 um limit and 1 um spacing allow, and M8 spreads the current east and west. M7 keeps a strap pair every 10.8 um,
-# about 7% of its tracks, because the M6 straps between sparser pairs dropped too much.
+# 2 um limit and 1 um spacing allow, and M8 spreads the current east and west. Signals hardly use M7, so it carries
+# a second north-south path in straps of 0.544 um, the widest its width table allows, on a 2.7 um pitch (40% of its
+# tracks). M7 and M9 have the same sheet resistance, so this adds about 60% to the conductance of M9 alone.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.6 -extend_to_boundary
 

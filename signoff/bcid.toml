@@ -1,10 +1,13 @@
 include = ["signoff/bcid.limits.toml", "signoff/bcid_power.toml"]
 design = "design.json"
 
+[vars]
+build = "build/bcid"
+
 [files]
-synth = "build/bcid/1_synth.v"
-odb = "build/bcid/9_final.odb"
-gds = "build/bcid/9_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/9_final.odb"
+gds = "$build/9_final.gds"
 
 # scan ports in the functional mode, at the budgets of the other ports of each chain's clock
 [[timing.port]]
