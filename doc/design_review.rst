@@ -7,13 +7,18 @@ plan. Each fault below was shown with a failing case and fixed in the plan,
 and nothing in the requirements was eased. Cases R1 to R12 come from the
 first check. The fixed plan was checked again, and cases S1 to S5 come from
 that second check. Each case held for the plan as it stood, and the fixes
-are part of :doc:`specification` and :doc:`interface`.
+are part of :doc:`specification` and :doc:`interface`. The later change of the
+lane count was checked in the same way, and its cases L1 to L4 are in the
+second table.
 
 The last column names what covers each case. Bench runs of ``tb/bcid_tb.sv``
 are named by their ``+test=`` argument, model tests by their function in
 ``tests/test_model.py``, and sign-off checks by their name in ``signoff``.
 ``scripts/run_xprop.sh`` is the four-state reset simulation and
 ``scripts/scan_shift.sh`` the scan shift through every chain.
+
+Plan
+----
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +132,8 @@ are named by their ``+test=`` argument, model tests by their function in
        joins the block's grid at its edges.
      - medium
      - IR drop is computed with each rail fed only at the north and south
-       ends of its M9 straps. If the south pair of histogram RAMs shows the
-       worst drop, the two are moved apart.
+       ends of its M9 straps. If a pair of histogram RAMs shows the worst
+       drop, the two RAMs of that pair are moved apart.
      - signoff ``ir``
    * - S1
      - Coefficients 8, 20, 31, 20, 8, shift 4 and samples 200, 700, 1000,
@@ -168,3 +173,62 @@ are named by their ``+test=`` argument, model tests by their function in
        same forwarding as the other per-channel values.
      - ``+test=phases``, ``+test=selection``, ``+test=regmap``,
        ``test_phase_after_change_is_index_of_previous_value``
+
+Lane-count change
+-----------------
+
+Three lanes came nearest the estimate of 50,000 placed cells, and the block
+was changed to three lanes. The change was checked from the requirements and
+the plan alone, and the cases below come from that check. The block was then
+set back to four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Two three-lane blocks carry 2 × 72 = 144 towers instead of the chip's
+       192. The 7,680 towers of the trigger then need 54 chips instead of 40,
+       and two lane streams from the link deserializer and two result streams
+       to the merger are left unconnected on every chip. The core area per
+       tower is also higher at three lanes (about 290 um²) than at four (286)
+       or five (281), because the register file, the selection unit and the
+       register port are shared by fewer channels.
+     - high
+     - The block is built with ``LANES`` = 4 as planned. The specification
+       states that the estimate was low by about 40%.
+     - ``runs/r01_lane_count.rst``, signoff ``bench`` at ``LANES`` = 4
+   * - L2
+     - The three-lane die did not follow from the stated sizing rule, and the
+       routed block would miss 56% utilization.
+     - medium
+     - ``flow/floorplan.tcl`` derives the outline from one stated rule. The
+       synthesized cell area times 1.20 for growth, the macro area and the
+       taps fill 56% of the core. The routed utilization is measured, and the
+       allowance is corrected from it at RTL freeze.
+     - ``flow/floorplan.tcl`` (``build/bcid/reports/floorplan.txt``),
+       ``scripts/check_floorplan.tcl``
+   * - L3
+     - The outline was 177.984 × 119.880 um, an aspect ratio of 1.485 rather
+       than 3:2.
+     - low
+     - The die is sized exactly 3:2 on the site and row grid, with a row count
+       of 4 modulo 8 so that the pins of the mirrored macros sit on tracks.
+     - ``flow/floorplan.tcl`` (``build/bcid/reports/floorplan.txt``),
+       ``scripts/check_floorplan.tcl``
+   * - L4
+     - The figures that depend on the lane count were given as constants for
+       one lane count.
+     - low
+     - The specification gives the read ports (6 × ``LANES``) and the
+       selection scan (192 × ``LANES`` words, one read and one clear each) as
+       functions of ``LANES``, with their values at four lanes. The interface
+       states that the addresses of a lane that is not built read 0 and
+       ignore writes.
+     - ``+test=selection``, ``+test=regmap``,
+       ``test_register_fields_and_unmapped_addresses``

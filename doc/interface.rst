@@ -4,8 +4,8 @@ Interface
 The block has one sample port and one result port per lane on ``clk``, a
 register port on ``ctl_clk``, and the scan controls. Vectors are packed with
 lane 0 in the low bits, so field ``x`` of lane i of a port of width w per lane
-is bits w·i + w − 1 to w·i. The block is built with ``LANES`` = 3, so
-``in_sample``, for example, is 30 bits wide. The function behind these ports
+is bits w·i + w − 1 to w·i. The block is built with ``LANES`` = 4, so
+``in_sample``, for example, is 40 bits wide. The function behind these ports
 is given in :doc:`specification`.
 
 Ports
@@ -306,10 +306,12 @@ Register map
 
 Addresses are 16-bit word addresses, and registers are 32 bits wide. Bits
 outside a field read as 0 and are ignored on a write. An unmapped address
-reads as 0 and ignores writes. The lane blocks and histogram counts of lanes
-3 and above are unmapped. All reset values are 0. Access R/W is read and write,
-R is read only (writes ignored), and RC is read only with a write of any data
-clearing the register.
+reads as 0 and ignores writes. The lane blocks and histogram counts of a lane
+that is not built (lane ``LANES`` and above, so lane 4 and above at four
+lanes) are unmapped in the same way. A read there returns 0 without waiting
+for a histogram port, a write is ignored, and both are acknowledged. All reset
+values are 0. Access R/W is read and write, R is read only (writes ignored),
+and RC is read only with a write of any data clearing the register.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -384,9 +386,9 @@ completes only when the sweep ends.
 Lane registers
 ~~~~~~~~~~~~~~
 
-Lane i (0 to 2) has a block at base 0x0100 + 0x100 · i, so the lane blocks
-are at 0x0100, 0x0200 and 0x0300. Offsets 0x05 to 0x1F, 0x38 to 0x3F and
-0x58 to 0xFF are unmapped.
+Lane i (0 to ``LANES`` − 1) has a block at base 0x0100 + 0x100 · i, so the
+lane blocks are at 0x0100, 0x0200, 0x0300 and 0x0400. Offsets 0x05 to 0x1F,
+0x38 to 0x3F and 0x58 to 0xFF are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -445,16 +447,16 @@ Histogram counts
      - Bits
      - Access
      - Reset
-   * - 0x8000 + 0x400 · i + 32 · c + b (lane i = 0 to 2, channel c = 0 to
-       23, bin b)
+   * - 0x8000 + 0x400 · i + 32 · c + b (lane i = 0 to ``LANES`` − 1,
+       channel c = 0 to 23, bin b)
      - count of bin b, saturating at 65,535
      - 15:0
      - R
      - 0 after the sweep
 
-The counts of the three lanes lie at 0x8000 to 0x8BFF. A histogram read uses
+The counts of the four lanes lie at 0x8000 to 0x8FFF. A histogram read uses
 the lane's histogram port and does not clear the count. Channel fields 24 to
-31 within a lane and the addresses from 0x8C00 up are unmapped and do not use
+31 within a lane and the addresses from 0x9000 up are unmapped and do not use
 the port.
 
 Where requests meet

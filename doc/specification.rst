@@ -3,9 +3,9 @@ Freeport-BCID specification
 
 Freeport-BCID (module ``bcid``) is the bunch-crossing identification and
 sample-phase optimizer of a calorimeter trigger filter chip. The chip carries
-two of these blocks. The block is hardened as one flat ASAP7 macro at
-1.0625 GHz (941 ps) at SS, 0.63 V and 100 C, with three lanes and six SRAM
-macros.
+two of these blocks, for 192 towers. The block is hardened as one flat ASAP7
+macro at 1.0625 GHz (941 ps) at SS, 0.63 V and 100 C, with four lanes and eight
+SRAM macros.
 
 Each lane takes a time-multiplexed stream of 24 channels, one 10-bit tower
 sample per cycle. A lane subtracts the channel's pedestal, filters the
@@ -22,18 +22,19 @@ beam"). Each link word carries one odd parity bit, and parity errors are
 flagged and counted, as in *Pre-Production Validation of the ATLAS Level-1
 Calorimeter Trigger System*, section IV.D.
 
-The lane count is the parameter ``LANES``, which is 3 by default. The RTL also
-elaborates with 4 and 5 lanes, and ``CHANNELS`` is fixed at 24. The chip plan
-has four lanes and estimates about 50,000 placed cells with eight SRAM macros.
-The first synthesis with ``flow/synth.tcl`` (flat, SS library, mapped for delay)
-gave 58,282 cells at three lanes, 76,089 at four and 93,006 at five, as
-recorded in ``runs/r01_lane_count.rst``. The estimate was therefore low at
-every lane count, by 17% at three lanes. Three lanes come nearest, so the
-block is built with ``LANES`` = 3, six SRAM macros and 18 register-file read
-ports. A block then carries 72 channels, and two blocks carry 144 towers
-rather than the 192 of the chip plan. The figures in this document assume
-three lanes. The ports, the register map and the cases where requests meet
-are specified in :doc:`interface`.
+The lane count is the parameter ``LANES``, which is 4 by default. The RTL also
+elaborates with 3 and 5 lanes, and ``CHANNELS`` is fixed at 24. The chip plan
+estimated about 50,000 placed cells, and three lanes came nearest that figure
+in the first synthesis. The review of the change to three lanes showed that
+two such blocks carry too few towers for the chip and that the core area per
+tower is higher at three lanes than at four (:doc:`design_review`, case L1).
+The block is therefore built with four lanes, as planned, and the estimate was
+low by about 40%. At four lanes the current ``flow/synth.tcl`` gives 69,429
+synthesized cells, and an earlier four-lane run placed 68,368
+(``runs/r01_lane_count.rst``). The figures in this document are for four
+lanes, and those that scale with the lane count are also given as functions of
+``LANES``. The ports, the register map and the cases where requests meet are
+specified in :doc:`interface`.
 
 .. list-table:: Units
    :header-rows: 1
@@ -51,8 +52,8 @@ are specified in :doc:`interface`.
      - pulse FIFO, read-modify-write, histogram RAM and its port arbiter
    * - register file (``bcid_regfile``)
      - one
-     - 32 coefficient sets and 31 ratio boundaries, one write port and 18
-       read ports
+     - 32 coefficient sets and 31 ratio boundaries, one write port and one
+       group of read ports per lane
    * - selection unit (``bcid_select``)
      - one
      - periodic scan of the histograms and update of the phase indices
@@ -160,10 +161,11 @@ tester drives reset directly, and the SRAM enables (``ce_in``, ``we_in``,
 ``scan_en`` in both modes, so capture also tests the gating logic. Full scan
 uses nine chains, eight on ``clk`` and one on ``ctl_clk``, stitched by
 placement after global placement. No chain ends on the first stage of a
-synchronizer. In the placement run, ``flow/scan_stitch.tcl`` built eight
-``clk`` chains of 1,112 or 1,113 flops and a ``ctl_clk`` chain of 132 flops
-(``build/bcid/reports/scan_chains.txt``). The RTL declares ``scan_in`` and
-``scan_out`` and ties ``scan_out`` low, and the flow connects them.
+synchronizer. In the four-lane placement run, ``flow/scan_stitch.tcl`` built
+eight ``clk`` chains of 1,416 or 1,417 flops and a ``ctl_clk`` chain of 132
+flops (run figures, ``build/bcid/reports/scan_chains.txt``). The RTL declares
+``scan_in`` and ``scan_out`` and ties ``scan_out`` low, and the flow connects
+them.
 
 Lane pipeline
 -------------
@@ -374,10 +376,11 @@ counter does not run during the sweep. A write of the period restarts the
 count from 0, and a period of 0 stops it. A running scan and a kept request
 both complete after such a write.
 
-A scan visits lane 0 to 2, channel 0 to 23 and word 0 to 7 in that order.
-For each word it reads the word and clears it in the next cycle as a
-locked pair, and it keeps the largest count of the channel with the lowest bin
-on a tie. After the eighth word it writes that bin to the channel's phase
+A scan visits lane 0 to ``LANES`` − 1, channel 0 to 23 and word 0 to 7 in that
+order, which is 192 × ``LANES`` words (768 at four lanes) with one read and
+one clear each. It reads each word and clears it in the next cycle as a locked
+pair, and it keeps the largest count of the channel with the lowest bin on a
+tie. After the eighth word it writes that bin to the channel's phase
 index if the largest count is at least the minimum count and above 0, so an
 empty histogram leaves the index alone. Status bit ``scan_busy`` is 1 from the
 start of a scan to the update of its last channel.
@@ -388,10 +391,11 @@ Register file
 The register file holds 32 coefficient sets of five 6-bit signed coefficients
 (960 flops) and 31 boundaries of 8 bits (248 flops). Each word has a clock
 gate (``bcid_clock_gate``), opened by its write and by the core reset. It has
-one write port, from the register port, and 18 read ports. Each lane reads one
-coefficient set (32:1 by the channel's phase index) and one boundary per search
-step. Each boundary bit therefore feeds one step mux in each lane, and each
-coefficient bit feeds one coefficient mux in each lane.
+one write port, from the register port, and 6 × ``LANES`` read ports (24 at
+four lanes). Each lane reads one coefficient set (32:1 by the channel's phase
+index) and one boundary in each of its five search steps. Each boundary bit
+therefore feeds one step mux in each lane, and each coefficient bit feeds one
+coefficient mux in each lane.
 
 The read endpoints are named registers kept through synthesis, ``coef_q``
 (one per lane) and ``bound_q`` (one per lane and step), so that the read-port
@@ -455,16 +459,16 @@ Floorplan and clocking
 ----------------------
 
 The outline is a 3:2 rectangle, wider than tall, sized from the synthesized
-area so that the routed block sits at 56% utilization (standard cells, taps and
-macros over the core area). Lanes are horizontal bands with lane 0 in the
-south and data flowing from west to east.
+area as described under Core size below. Lanes are horizontal bands with lane 0
+in the south, and data flow from west to east.
 
 .. code-block:: text
 
                      north: ctl_clk, ctl_rst_n, reg_*
        +-------------------------------------------------------------+
-       | [history 2]        control       [histogram 2]              |
-       |  lane 2  ->  input  FIR  peak  ratio  histogram  output  -> |
+       | [history 3][history 2]  control  [histogram 3][histogram 2] |
+       |  lane 3  ->  input  FIR  peak  ratio  histogram  output  -> |
+       |  lane 2                                                     |
      W |       register file (coefficients | boundaries), selection  | E
        |  lane 1                                                     |
        |  lane 0                                                     |
@@ -472,10 +476,11 @@ south and data flowing from west to east.
        +-------------------------------------------------------------+
                      south: test_mode, scan_en, scan_in, scan_out
 
-The register file and the selection unit sit in the band between lanes 1 and
-2, with the coefficient sets toward the filters and the boundaries toward the
-ratio units. The register-port core logic sits under the north pins between
-the macros of lane 2.
+The core height is divided into ``LANES`` + 1 equal bands. Each lane has its
+own band, and the middle band, between lanes 1 and 2, holds the register file
+and the selection unit, with the coefficient sets toward the filters and the
+boundaries toward the ratio units. The register-port core logic sits under the
+north pins between the history and histogram macros of lanes 2 and 3.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -495,15 +500,16 @@ the macros of lane 2.
      - east half, beside the ratio and histogram logic
 
 The macros of lanes 0 and 1 are flush with the south core edge in orientation
-R0, with lane 0 to the west of lane 1 in each pair. The macros of lane 2 are
-flush with the north edge in MX, above those of lane 0. All macro pins are on
-the left edge on M4, so the pins face west toward their logic, with a
-pin-access channel on that side and a halo around each macro. The floorplan
-script (``flow/floorplan.tcl``) finds the macros by query and writes their
-positions to ``build/bcid/reports/floorplan.txt``.
+R0, and those of lanes 2 and 3 are flush with the north edge in MX. In each row
+the outer lane (lane 0 in the south, lane 3 in the north) takes the western
+place of each pair. All macro pins are on the left edge on M4, so the pins
+face west toward their logic, with a pin-access channel of 3 um on that side
+and a halo of 1 um around each macro. The floorplan script
+(``flow/floorplan.tcl``) finds the macros by query and writes their positions
+to ``build/bcid/reports/floorplan.txt``.
 
-Pins are placed on the edges below, grouped by lane with lane 0 at the south
-end of the west and east edges.
+Pins are placed on the edges below. The pins of each lane are centred on its
+band, so lane 0 is at the south end of the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -511,13 +517,13 @@ end of the west and east edges.
 
    * - Edge
      - Pins
-     - Count (three lanes)
+     - Count (four lanes)
    * - west
      - ``clk``, ``rst_n``, ``in_*``
-     - 56
+     - 74
    * - east
      - ``out_*``
-     - 69
+     - 92
    * - north
      - ``ctl_clk``, ``ctl_rst_n``, ``reg_*``
      - 85
@@ -543,9 +549,9 @@ Static IR drop must stay within 3% of the supply (18.9 mV at 0.63 V) on each
 rail. It is computed with each rail fed only at the north and south ends of its
 M9 straps, where the chip grid joins them, because a grid fed along the whole
 length of its top straps hides the block's own drop. The SRAMs are taken as
-3 mW for each 256 × 64 and 2 mW for each 64 × 64 (15 mW for the block), and the
-logic power comes from the activity of the sustained workload run. If the
-south pair of histogram RAMs shows the worst drop, the two are moved apart.
+3 mW for each 256 × 64 and 2 mW for each 64 × 64 (20 mW for the block), and the
+logic power comes from the activity of the sustained workload run. If a pair of
+histogram RAMs shows the worst drop, the two RAMs of that pair are moved apart.
 
 Sizes and margins
 -----------------
@@ -556,9 +562,18 @@ report that gives them. All other figures in this section are plan figures.
 Core size
 ~~~~~~~~~
 
-``flow/floorplan.tcl`` sizes the core from the synthesized netlist and writes
-the result to ``build/bcid/reports/floorplan.txt``. The run figures below are
-from its run at three lanes on the netlist of the current ``flow/synth.tcl``.
+The outline follows from one rule in ``flow/floorplan.tcl``. The synthesized
+standard-cell area is multiplied by 1.20, a growth allowance for scan flops,
+the clock tree, repair and hold buffers, and the macro area is added. The core
+is made large enough that this area, together with the tap and end-cap cells
+that the script estimates, fills 56% of it. The die, not the core, is exactly
+3:2, with a margin of 2.16 um around the core. The core width is a whole number
+of sites (0.054 um) and its height a whole number of rows (0.27 um). The row
+count is 4 modulo 8, which puts the M4 pins of the mirrored north macros on M4
+tracks, and of these row counts the one whose core area is nearest the wanted
+area is taken. The script writes the result to
+``build/bcid/reports/floorplan.txt``. The run figures below come from its run
+at four lanes on the netlist of the current ``flow/synth.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -566,25 +581,38 @@ from its run at three lanes on the netlist of the current ``flow/synth.tcl``.
 
    * - Item
      - Figure
-   * - standard cells after synthesis, 53,871 cells (run figure)
-     - 6,930 um²
-   * - standard cells with a growth allowance of 20% for scan flops, the
-       clock tree and repair (plan figure)
-     - 8,316 um²
-   * - macros (3 × 8.36 × 28.0 + 3 × 16.72 × 42.0)
-     - 2,809 um²
-   * - core at 56%, with the taps and end caps that the script estimates
-       (run figure)
-     - 173.664 × 115.560 um from (2.16, 2.16)
-   * - die, 3:2 within 2% (run figure)
-     - 177.984 × 119.880 um
+   * - standard cells after synthesis (run figure)
+     - 8,929.2 um²
+   * - standard cells with the growth allowance of 20%
+     - 10,715.0 um²
+   * - macros (4 × 8.36 × 28.0 + 4 × 16.72 × 42.0)
+     - 3,745.3 um²
+   * - taps and end caps, as estimated by the script (run figure)
+     - 0.56% of the core
+   * - core area wanted at 56% (run figure)
+     - 26,082.9 um²
+   * - core, 484 rows of 3,670 sites from (2.16, 2.16) (run figure)
+     - 198.180 × 130.680 um
+   * - die (run figure)
+     - 202.500 × 135.000 um
 
-Before growth the synthesized cells and the macros fill 48.5% of this core
-(run figure). The growth measured at routing replaces the 20% allowance when
-the outline is set at RTL freeze. In the floorplan run the two south histogram
-RAMs take about 44 um of the 87 um east half, the two south history RAMs about
-27 um of the 58 um west third, and the south and north histogram RAMs leave
-about 32 um of core height between them.
+The core is 0.7% smaller than the wanted area, because the row count moves in
+steps of eight rows. Before growth the synthesized cells and the macros fill
+48.9% of it, and with the allowance and the taps the projected utilization is
+56.4% (run figures). When the outline is set at RTL freeze, the allowance is
+corrected from the routed utilization measured at four lanes.
+
+In this floorplan each pair of history RAMs spans x = 12.1 to 39.0 um, inside
+the west third, and each pair of histogram RAMs spans x = 111.0 to 154.5 um,
+which leaves about 46 um east of the pair for the output stages. The south and
+north histogram RAMs leave about 47 um of core height between them, and the
+history RAMs about 75 um.
+
+The four-lane placement run on this floorplan (run figures,
+``build/bcid/reports/place.txt``, written by ``flow/place.tcl``) placed 68,389
+cells, not counting taps. Cells and macros fill 53.19% of the core, before the
+clock tree, repair and routing add to the area, and SLVT cells make up 16.33%
+of the cells, against the specification's limit of 32%.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -641,7 +669,7 @@ A lane at the bunch rate carries 24 × 40.08 MHz = 961.9 M samples per second,
 90.5% of the clock, within the input rule of at most 24 valid cycles in any 26
 (92.3%). The lane does not stall, so it delivers one result per accepted
 sample. The workload run of the bench (``+test=workload``, run by the signoff
-``bench`` check at ``LANES`` = 3) measured ``FIGURE lane_throughput_permille``
+``bench`` check at ``LANES`` = 4) measured ``FIGURE lane_throughput_permille``
 1000, against the specification's limit of 1000.
 
 The peak rule allows at most one pulse per channel every two crossings. At the
@@ -665,22 +693,24 @@ excluded from coverage for this reason.
 Selection scan time and period width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scan reads and clears 192 words in each of three lanes, 576 locked pairs.
-The selection unit asks for one word at a time. With an idle port, ten cycles
-pass from one request to the next, four of them to compare the four counts of
-the word, so a scan with no pulse traffic takes about 5,800 cycles (5.5 us).
-Under the heaviest legal traffic the FIFO leaves only about 4 of every 52 port
-cycles idle, which can give the selection unit as little as one word in 52
-cycles. A lane then takes about 192 × 52 = 10,000 cycles and a full scan about
-30,000 cycles (28 us).
+The scan times below are derived from the RTL, which asks the histogram unit
+for one word at a time, and were not measured. With an idle port, ten cycles
+pass from one request to the next. One cycle issues the request, five pass
+until the word is back, and four compare its four counts. One more cycle after
+the eighth word of a channel decides its phase. A channel then takes 81
+cycles and a lane 1,944, so a scan of four lanes with no pulse traffic takes
+about 7,800 cycles (7.3 us). Under the heaviest legal traffic the FIFO leaves
+only about 4 of every 52 port cycles idle, which can give the selection unit as
+little as one word in 52 cycles. A lane then takes about 192 × 52 = 10,000
+cycles and a scan of four lanes about 40,000 cycles (38 us).
 
 A count must not saturate between two clears of its word, because two
 saturated bins tie and the lower one, the wrong phase, would win. A word can
 be cleared early in one scan and read late in the next, so the longest gap is
 one period plus one scan. A channel pulses at most once in 52 cycles on
 average. A 21-bit period (at most 2,097,151 cycles, 1.97 ms) gives at most
-(2,097,151 + 30,000) / 52 = about 40,900 counts, below 65,535. A 22-bit period
-would allow about 81,200 and could saturate.
+(2,097,151 + 40,000) / 52 = about 41,100 counts at four lanes, below 65,535.
+A 22-bit period would allow about 81,400 counts and could saturate.
 
 Result latency
 ~~~~~~~~~~~~~~

@@ -58,12 +58,11 @@ set macro_halo [flow_setting floorplan.tcl macro_halo]
 set pin_channel [flow_setting floorplan.tcl pin_channel]
 
 # Check the outline
-# The row count that puts the mirrored macros' pins on tracks comes in steps of 8 rows, so the aspect may miss by 2%.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-check [expr {abs($aspect / $target_aspect - 1.0) <= 0.02}] \
-  [format "die %.3f x %.3f um, aspect %.3f within 2%% of %.1f" [um [$die dx]] [um [$die dy]] $aspect $target_aspect]
+check [expr {[$die dx] * 2 == [$die dy] * 3}] \
+  [format "die %.3f x %.3f um, aspect %.4f, exactly 3:2" [um [$die dx]] [um [$die dy]] $aspect]
 
 # Check utilization
 # Placed, the design must leave room for its growth to the routed figure. Routed, it must sit at the target.
