@@ -79,3 +79,8 @@ reason = "no sample stream can overflow the pulse FIFO: a channel never tags on 
 module = "bcid_select"
 text = ["default: begin"]
 reason = "the state register only takes the five codes of the scan sequence, so no input leads to its default arm"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map has bits 31:30 (the widest, a coefficient set, uses 29:0), so writes ignore them as the interface specification states"
