@@ -87,7 +87,9 @@ repair_design
 global_connect
 puts "place: repair_design done at [expr {[clock seconds] - $start}] s"
 
-# Legalize
+# Legalize with a free site beside every cell
+# Abutted cells in dense mux logic left the router thousands of M2 end-of-line and spacing faults at their pins.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
