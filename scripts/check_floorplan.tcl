@@ -98,6 +98,25 @@ if {$routed} {
     [expr {100 * $target_utilization}]]
 }
 
+# Check the SLVT share
+# The chip's leakage budget allows SLVT in at most 32% of the cells, taps and fill aside.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match FILLER* $name] \
+      || [string match DECAP* $name]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL $name]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / max(1, $logic_cells)}]
+check [expr {$slvt_share <= 32.0}] [format "SLVT in %.2f%% of %d cells, at most 32%%" $slvt_share $logic_cells]
+
 # Find the lane of an instance from its hierarchical name
 proc lane_of {name} {
   if {[regexp {lane[^.\[]*\\?\[(\d+)\\?\]} $name -> lane]} {

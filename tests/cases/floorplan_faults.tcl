@@ -32,6 +32,23 @@ place_pin -pin_name {in_valid[0]} -layer M4 -location [list [expr {[$die xMax] /
   -pin_size {0.24 0.024}
 puts "floorplan_faults: moved in_valid\[0\] to the east edge"
 
+# Swap two cells in five to SLVT
+# The check must find the SLVT share above its 32% cap.
+set db [ord::get_db]
+set swapped 0
+set index 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_R $name] || [string match TAPCELL* $name]} continue
+  incr index
+  if {$index % 5 >= 2} continue
+  set slvt [$db findMaster [string range $name 0 end-1]SL]
+  if {$slvt ne "NULL" && [$inst swapMaster $slvt]} {
+    incr swapped
+  }
+}
+puts "floorplan_faults: swapped $swapped cells to SLVT"
+
 file mkdir [file dirname $output]
 write_db $output
 puts "floorplan_faults: wrote $output"
