@@ -17,7 +17,7 @@ LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES := $(shell cat rtl/files.f)
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan place cts groute route final views timing bench function model-test xprop scan-shift power-sources early check signoff ci FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route final views timing bench function model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
 all: place
 
 # Keep a key for each stage
@@ -120,8 +120,19 @@ check: $(BUILD_DIR)/5_place.odb
 	@echo "check: the floorplan check failed on the faulty copy, as it must"
 
 # Run every sign-off check on the final database
-signoff: $(BUILD_DIR)/9_final.odb
-	signoff run signoff/bcid.toml --out $(SIGNOFF_DIR)/bcid -j $(NUM_THREADS)
+# The project's own checks of the final layout follow, so that every one runs even when the command fails.
+signoff: $(BUILD_DIR)/9_final.odb views
+	signoff run signoff/bcid.toml --out $(SIGNOFF_DIR)/bcid -j $(NUM_THREADS); echo $$? > $(SIGNOFF_DIR)/bcid.status
+	$(MAKE) final-checks
+	@test "$$(cat $(SIGNOFF_DIR)/bcid.status)" = 0
+
+# Check the final layout with the project's own scripts
+final-checks: $(BUILD_DIR)/9_final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	scripts/run_xprop.sh
+	scripts/scan_shift.sh $(BUILD_DIR)/9_final.odb
+	FLOORPLAN_DB=$(BUILD_DIR)/9_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_final.txt
+	DATABASE=$(BUILD_DIR)/9_final.odb $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_final.txt
 
 # Run what continuous integration needs
 ci: model-test xprop function place check early
