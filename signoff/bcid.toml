@@ -1,6 +1,9 @@
 include = ["signoff/bcid.limits.toml", "signoff/bcid_power.toml"]
 design = "design.json"
 
+# about 70,000 cells and eight macros: every tool gets three times its usual time
+patience = 3
+
 [vars]
 build = "build/bcid"
 
