@@ -17,7 +17,7 @@ LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES := $(shell cat rtl/files.f)
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan place cts groute route final views timing bench function model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco final views timing bench function model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
 all: place
 
 # Keep a key for each stage
@@ -38,7 +38,8 @@ $(eval $(call stage_key,place,flow/place.tcl flow/scan_stitch.tcl flow/report_ti
 $(eval $(call stage_key,cts,flow/cts.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,place))
 $(eval $(call stage_key,groute,flow/groute.tcl flow/platform.tcl constraints/bcid_func.sdc,cts))
 $(eval $(call stage_key,route,flow/droute.tcl flow/platform.tcl,groute))
-$(eval $(call stage_key,final,flow/final.tcl flow/stream_gds.py flow/platform.tcl constraints/bcid_func.sdc,route))
+$(eval $(call stage_key,eco,flow/eco.tcl flow/platform.tcl constraints/bcid_func.sdc,route))
+$(eval $(call stage_key,final,flow/final.tcl flow/stream_gds.py flow/platform.tcl constraints/bcid_func.sdc,eco))
 
 # Synthesize
 $(BUILD_DIR)/1_synth.v: $(KEY_DIR)/synth.key
@@ -59,7 +60,8 @@ $(eval $(call openroad_stage,5_place.odb,place,4_scan.odb,place.tcl))
 $(eval $(call openroad_stage,6_cts.odb,cts,5_place.odb,cts.tcl))
 $(eval $(call openroad_stage,7_groute.odb,groute,6_cts.odb,groute.tcl))
 $(eval $(call openroad_stage,8_route.odb,route,7_groute.odb,droute.tcl))
-$(eval $(call openroad_stage,9_final.odb,final,8_route.odb,final.tcl))
+$(eval $(call openroad_stage,8_eco.odb,eco,8_route.odb,eco.tcl))
+$(eval $(call openroad_stage,9_final.odb,final,8_eco.odb,final.tcl))
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -69,6 +71,7 @@ place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 groute: $(BUILD_DIR)/7_groute.odb
 route: $(BUILD_DIR)/8_route.odb
+eco: $(BUILD_DIR)/8_eco.odb
 final: $(BUILD_DIR)/9_final.odb
 
 # Write the hand-off views, one session a corner

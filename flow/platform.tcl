@@ -178,3 +178,48 @@ proc check_flow_design {} {
   }
   puts "check: constraints complete, [llength $macros] macros legal, every supply pin connected"
 }
+
+# Put a buffer between every signal port and its logic
+# A port whose net reaches any cell but a buffer or an inverter gets a BUFx2 just inside the core. The port moves to a
+# new net, so the buffer's other pin keeps every load or driver that the port had.
+proc buffer_bare_ports {{buffer_master BUFx2_ASAP7_75t_R}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set core [$block getCoreArea]
+  set margin [expr {2 * [$master getWidth]}]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ctl_clk}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $cell] && ![string match INV* $cell]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set port_net [odb::dbNet_create $block "port_net_$added"]
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block $master "port_buffer_$added"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max([$box yMin], [$core yMin] + $margin), [$core yMax] - $margin)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "ports: $added buffers added at ports"
+  return $added
+}

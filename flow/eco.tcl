@@ -1,0 +1,126 @@
+# Timing ECO on the routed block
+
+source [file join [file dirname [info script]] platform.tcl]
+set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bcid"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/bcid_func.sdc"}]
+file mkdir $build_dir/reports
+set start [clock seconds]
+
+# Read the routed block
+puts "eco: reading $build_dir/8_route.odb"
+read_db $build_dir/8_route.odb
+read_corner_libs {SS FF}
+set_platform_rc
+set_platform_dont_use
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# Extract the routed wires
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/8_route.spef
+}
+
+# Read constraints with scan paths timed
+set ::clock_tree_built 1
+set flow_both_modes 1
+read_sdc $func_sdc
+puts [format "eco: before repair, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Record each net's pins and places
+proc net_records {} {
+  set records {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set records [$net getName] [lsort $pins]
+  }
+  return $records
+}
+
+# Remove fill
+remove_fillers
+set before [net_records]
+
+# Buffer bare ports
+buffer_bare_ports
+global_connect
+
+# Lock the placed cells
+# Only new and resized cells may then move in legalization.
+set locked {}
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    dict set masters $inst [$inst getMaster]
+  }
+}
+puts "eco: [llength $locked] cells locked"
+
+# Repair setup and hold
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+puts "eco: repaired in [expr {[clock seconds] - $start}] s"
+
+# Unlock resized cells
+foreach inst $locked {
+  if {[$inst getMaster] ne [dict get $masters $inst]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalize new and resized cells
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy wires of changed nets
+# A net whose pins or places differ from the record is rerouted, and every other net keeps its wires.
+set changed 0
+dict for {name pins} [net_records] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to reroute"
+
+# Reroute changed nets
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+
+# Stop on markers or opens
+set markers [drt::detailed_route_num_drvs]
+puts "eco: $markers router markers"
+if {$markers > 0 || ![design_is_routed -verbose]} {
+  write_db $build_dir/8_eco_failed.odb
+  error "eco: $markers markers or open nets left, see $build_dir/reports/eco_route_drc.rpt"
+}
+
+# Write the repaired database
+puts "eco: writing $build_dir/8_eco.odb"
+write_db $build_dir/8_eco.odb
+puts "eco: done in [expr {[clock seconds] - $start}] s"
