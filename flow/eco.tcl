@@ -53,10 +53,6 @@ proc net_records {} {
 remove_fillers
 set before [net_records]
 
-# Buffer bare ports
-buffer_bare_ports
-global_connect
-
 # Lock the placed cells
 # Only new and resized cells may then move in legalization.
 set locked {}
@@ -69,6 +65,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $locked] cells locked"
+
+# Buffer bare ports
+# The new buffers are left unlocked, so that legalization moves them into rows.
+buffer_bare_ports
+global_connect
 
 # Repair setup and hold
 global_route -start_incremental

@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size block. Slack is at SS in
+the functional mode, hold at the worst corner, both in ps. Figures up to
+placement use ideal clocks and estimated wires, at global route the routed
+estimate, and after detailed route the sign-off command's own extraction.
+Area is the placed standard-cell area with taps, without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lanes
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router / DRC markers
+     - Cells, area (um2)
+   * - r01 (``r01_lane_count.rst``)
+     - 3, 4, 5
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 58,282 / 76,089 / 93,006 cells
+   * - r02 (``r02_first_placement.rst``)
+     - 4
+     - placement
+     - +31.7
+     - 0
+     - -4.9 (ideal clocks)
+     - 
+     - 
+     - 68,368
+   * - r03 (``r03_first_route.rst``)
+     - 4
+     - detailed route, stopped
+     - +1.0
+     - 0
+     - 
+     - 0
+     - 25,084 after pass 1
+     - 68,368
+   * - r04 (``r04_three_lanes.rst``)
+     - 3
+     - detailed route, stopped
+     - +2.1
+     - 0
+     - +6.1
+     - 0
+     - 18,777 after pass 1
+     - 53,060
+   * - r05 (``r05_four_lane_route.rst``)
+     - 4
+     - detailed route, stopped, then padded
+     - +2.4, padded +1.3
+     - 0
+     - +4.8, padded +5.6
+     - 0
+     - 21,229, padded 20,601 after pass 1
+     - 68,389, 10,030
+   * - r06 (``r06_first_signoff.rst``)
+     - 4
+     - GDS and whole sign-off
+     - -3.5
+     - -5.3
+     - -0.4
+     - 0
+     - 0 / 0
+     - 72,571, 10,531
