@@ -73,3 +73,12 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 0 / 0
      - 72,571, 10,531
+   * - r07 (``r07_eco_attempt.rst``)
+     - 4
+     - ECO on r06, reroute stopped
+     - 
+     - 
+     - 
+     - 0
+     - 760,736 at 30% of pass 1
+     - 72,657

@@ -1,0 +1,34 @@
+Run r07: first ECO on the routed block
+======================================
+
+``flow/eco.tcl`` ran on the routed database of r06 in ``build/eco1``. It
+extracted the routed wires with the kit's rules, locked every placed cell,
+added a buffer at the 11 bare ports, and repaired::
+
+   eco: before repair, worst setup -3.5 ps, hold -0.4 ps
+   ports: 11 buffers added at ports
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0046] Found 70 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 75 hold buffers.
+   eco: 167 nets to reroute
+
+The reroute of the 167 changed nets did not converge. Global route ended
+without overflow, but the detailed router's first pass reported 760,736
+markers at 30%, against 4,927 at the same point of the full route of r06, so
+the run was stopped. The cause was not found in this run. Two leads are open:
+the global route of an incremental session on a database that holds only
+detailed wires, and the router's view of the unchanged wires. The notes of the
+sign-off command describe a variant that destroys every wire and keeps the
+guides.
+
+Two first attempts of the same script failed earlier and were fixed. The port
+buffers were first placed on the die edge, outside the rows, and then locked
+with the other cells, so legalization could not move them (DPL-0006, site
+aligned check failed for 11 cells). They are now placed just inside the core
+and added after the lock.
+
+Note also that ``repair_design`` in the flow found one slew violation where
+the sign-off command found nine, because sign-off holds each pin to the 320 ps
+limit of its Liberty view. The ECO's slew repair needs a margin to cover them.

@@ -22,8 +22,10 @@ The figures come from run r06 (`runs/r06_first_signoff.rst`): the four-lane
 block built by the flow of commit df4cf81 up to the final stage, checked by
 `signoff run signoff/bcid.toml` as configured in commit 316188d and by the
 project's own scripts. **The block is not signed off.** The
-sign-off command ended with SIGNOFF FAIL on three small timing and electrical
-misses, which stand in `signoff/pending` with their figures.
+sign-off command ended with SIGNOFF FAIL on two checks, slack and electrical,
+whose four small misses stand in `signoff/pending` with their figures. A
+second whole run of the same database with `--record` gave the same verdict
+and wrote `runs/signoff.csv`.
 
 | Target | Specification | Measured (r06) | Met |
 |---|---|---|---|
