@@ -17,11 +17,12 @@ added a buffer at the 11 bare ports, and repaired::
 The reroute of the 167 changed nets did not converge. Global route ended
 without overflow, but the detailed router's first pass reported 760,736
 markers at 30%, against 4,927 at the same point of the full route of r06, so
-the run was stopped. The cause was not found in this run. Two leads are open:
-the global route of an incremental session on a database that holds only
-detailed wires, and the router's view of the unchanged wires. The notes of the
-sign-off command describe a variant that destroys every wire and keeps the
-guides.
+the run was stopped. The cause was not found in this run. The likeliest lead is
+that ``8_route.odb`` holds detailed wires but no global-route guides, so the
+incremental global route of the ECO session gave the router guides for the
+167 changed nets alone. Writing the guides in the route stage and reading them
+back in the ECO is the next attempt, and the notes of the sign-off command
+describe a variant that destroys every wire and keeps the guides.
 
 Two first attempts of the same script failed earlier and were fixed. The port
 buffers were first placed on the die edge, outside the rows, and then locked

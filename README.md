@@ -25,7 +25,9 @@ project's own scripts. **The block is not signed off.** The
 sign-off command ended with SIGNOFF FAIL on two checks, slack and electrical,
 whose four small misses stand in `signoff/pending` with their figures. A
 second whole run of the same database with `--record` gave the same verdict
-and wrote `runs/signoff.csv`.
+(it had started before the list was written) and wrote `runs/signoff.csv`.
+With the list in place, a run of the two checks alone reports them OPEN, so a
+whole run now ends SIGNOFF OPEN.
 
 | Target | Specification | Measured (r06) | Met |
 |---|---|---|---|
