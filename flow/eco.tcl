@@ -8,6 +8,13 @@ set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constrai
 file mkdir $build_dir/reports
 set start [clock seconds]
 
+# Extract the routed wires in a session of their own
+# Extraction drops the router's patches from the database in memory, and a detailed route after it in one session
+# met 760,000 markers, so this session only reads the result.
+set ::env(DATABASE) $build_dir/8_route.odb
+set ::env(SPEF) $build_dir/8_route.spef
+exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+
 # Read the routed block
 puts "eco: reading $build_dir/8_route.odb"
 read_db $build_dir/8_route.odb
@@ -17,11 +24,8 @@ set_platform_dont_use
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# Extract the routed wires
+# Read parasitics by corner
 # The kit has one set of extraction rules, so both corners read the same parasitics.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/8_route.spef
 }
@@ -66,15 +70,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] cells locked"
 
+# Start an incremental route
+# It comes first, so that the router also sees the nets that the port buffers add.
+global_route -start_incremental
+
 # Buffer bare ports
 # The new buffers are left unlocked, so that legalization moves them into rows.
 buffer_bare_ports
 global_connect
 
 # Repair setup and hold
-global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6
 puts "eco: repaired in [expr {[clock seconds] - $start}] s"
 

@@ -65,10 +65,12 @@ estimate_parasitics -global_routing
 puts [format "groute: before repair, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # Repair inside an incremental route
+# Detailed routing and extraction took 6 ps of setup and 5 ps of hold at FF from this estimate, which the margins
+# add to those of the tree stage.
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 6
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 12
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_repaired
