@@ -17,12 +17,14 @@ added a buffer at the 11 bare ports, and repaired::
 The reroute of the 167 changed nets did not converge. Global route ended
 without overflow, but the detailed router's first pass reported 760,736
 markers at 30%, against 4,927 at the same point of the full route of r06, so
-the run was stopped. The cause was not found in this run. The likeliest lead is
-that ``8_route.odb`` holds detailed wires but no global-route guides, so the
-incremental global route of the ECO session gave the router guides for the
-167 changed nets alone. Writing the guides in the route stage and reading them
-back in the ECO is the next attempt, and the notes of the sign-off command
-describe a variant that destroys every wire and keeps the guides.
+the run was stopped. The cause is the extraction. ``extract_parasitics`` drops
+the router's patches from the database held in memory, and the ECO extracted
+in the same session in which it then routed, so the router met every patched
+wire again as a fault. ``flow/eco.tcl`` now runs ``flow/extract.tcl`` in a
+session of its own and only reads the SPEF, and it opens the incremental
+global route before it adds the port buffers, so that their nets are routed
+too. The corrected ECO was started on a copy of the r06 database; its result
+is not part of this record.
 
 Two first attempts of the same script failed earlier and were fixed. The port
 buffers were first placed on the die edge, outside the rows, and then locked

@@ -59,9 +59,12 @@ Open, with the cause and the next step for each:
 
 - Setup, hold, slew and port buffers (r06). The scripted ECO stage
   (`flow/eco.tcl`) adds the 11 port buffers and repairs setup, hold and slew on
-  the routed database, but its reroute of the 167 changed nets did not
-  converge: the router reported 760,736 markers at 30% of its first pass, and
-  the run was stopped. The ECO's routing step is the next work.
+  the routed database. Its first run (r07) left 760,736 router markers at 30%
+  of the first pass, because it extracted parasitics in the routing session,
+  which drops the router's patches. Extraction now runs in its own session; the
+  corrected ECO and a whole sign-off run of its result are the next work. Its
+  slew repair also needs a margin, because the flow saw one slew fault where
+  sign-off saw nine.
 - The design is flat, so the sign-off run's timing is already flat timing.
 - `make signoff` has run stage by stage on this checkout, not yet in one pass
   from a clean checkout.
