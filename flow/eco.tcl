@@ -57,6 +57,12 @@ proc net_records {} {
 remove_fillers
 set before [net_records]
 
+# Record every cell's master and place
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 # Lock the placed cells
 # Only new and resized cells may then move in legalization.
 set locked {}
@@ -99,20 +105,64 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Destroy wires of changed nets
-# A net whose pins or places differ from the record is rerouted, and every other net keeps its wires.
-set changed 0
+# List nets whose pins changed
+set reroute {}
 dict for {name pins} [net_records] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    dict set reroute $name 1
+  }
+}
+puts "eco: [dict size $reroute] nets changed"
+
+# Mark rows around new, moved and resized cells
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [ord::microns_to_dbu 1.0]
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $places $name] && [dict get $places $name] eq $state} {
     continue
   }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    dict lappend touched $near [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+}
+
+# List nets of the cells beside them
+# Such a cell's pins can lose the access points of their old wires, which stops the router (DRT-1231).
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  if {[[$inst getMaster] isBlock] || ![dict exists $touched $row]} {
+    continue
+  }
+  foreach span [dict get $touched $row] {
+    lassign $span x0 x1
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+    break
+  }
+}
+
+# Destroy their wires
+# Every other net keeps its wires.
+dict for {name flag} $reroute {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
-puts "eco: $changed nets to reroute"
+puts "eco: [dict size $reroute] nets to reroute"
 
 # Reroute changed nets
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
