@@ -36,10 +36,10 @@ $(eval $(call stage_key,pdn,flow/pdn.tcl flow/platform.tcl,floorplan))
 $(eval $(call stage_key,scan,flow/scan_swap.tcl flow/platform.tcl,pdn))
 $(eval $(call stage_key,place,flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/platform.tcl constraints/bcid_func.sdc,scan))
 $(eval $(call stage_key,cts,flow/cts.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,place))
-$(eval $(call stage_key,groute,flow/groute.tcl flow/platform.tcl constraints/bcid_func.sdc,cts))
+$(eval $(call stage_key,groute,flow/groute.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,cts))
 $(eval $(call stage_key,route,flow/droute.tcl flow/platform.tcl,groute))
 $(eval $(call stage_key,eco,flow/eco.tcl flow/extract.tcl flow/platform.tcl constraints/bcid_func.sdc,route))
-$(eval $(call stage_key,final,flow/final.tcl flow/stream_gds.py flow/platform.tcl constraints/bcid_func.sdc,eco))
+$(eval $(call stage_key,final,flow/final.tcl flow/stream_gds.py scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,eco))
 
 # Synthesize
 $(BUILD_DIR)/1_synth.v: $(KEY_DIR)/synth.key
