@@ -86,7 +86,7 @@ buffer_bare_ports
 global_connect
 
 # Repair setup and hold
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6
 puts "eco: repaired in [expr {[clock seconds] - $start}] s"
@@ -99,6 +99,8 @@ foreach inst $locked {
 }
 
 # Legalize new and resized cells
+# New cells keep a free site on each side, as in every stage before, so that their pins don't crowd their neighbors'.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -163,6 +165,15 @@ dict for {name flag} $reroute {
   }
 }
 puts "eco: [dict size $reroute] nets to reroute"
+
+# Write the routed database unchanged when nothing needs repair
+if {[dict size $reroute] == 0} {
+  global_route -end_incremental
+  puts "eco: nothing to repair, writing $build_dir/8_eco.odb unchanged"
+  write_db $build_dir/8_eco.odb
+  puts "eco: done in [expr {[clock seconds] - $start}] s"
+  exit 0
+}
 
 # Reroute changed nets
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt

@@ -77,13 +77,20 @@ puts "place: global placement done at [expr {[clock seconds] - $start}] s"
 source [file join [file dirname [info script]] scan_stitch.tcl]
 puts "place: scan chains stitched"
 
+# Buffer bare ports
+# Ports that reach only a synchronizer or a scan flop get no buffer from repair, and the sign-off's port_buffers check
+# wants one at every port (r06: 11 ports). The proc keeps them from removal by repair_timing.
+buffer_bare_ports
+
 # Check constraints, macros and supplies
 global_connect
 check_flow_design
 
 # Repair slew, capacitance and fanout
+# The margins cover the slew that sign-off's extraction adds to the flow's estimate: r06 read 330 ps at SS and 344 ps
+# at FF on a net that the flow held under the 320 ps limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_connect
 puts "place: repair_design done at [expr {[clock seconds] - $start}] s"
 

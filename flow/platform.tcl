@@ -203,9 +203,13 @@ proc buffer_bare_ports {{buffer_master BUFx2_ASAP7_75t_R}} {
     if {!$bare} {
       continue
     }
-    set port_net [odb::dbNet_create $block "port_net_$added"]
+    set index 0
+    while {[$block findInst "port_buffer_$index"] ne "NULL" || [$block findNet "port_net_$index"] ne "NULL"} {
+      incr index
+    }
+    set port_net [odb::dbNet_create $block "port_net_$index"]
     $bterm connect $port_net
-    set buffer [odb::dbInst_create $block $master "port_buffer_$added"]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
     if {[$bterm getIoType] eq "INPUT"} {
       [$buffer findITerm A] connect $port_net
       [$buffer findITerm Y] connect $net
@@ -221,5 +225,10 @@ proc buffer_bare_ports {{buffer_master BUFx2_ASAP7_75t_R}} {
     incr added
   }
   puts "ports: $added buffers added at ports"
+  # Keep port buffers from removal by repair_timing
+  set buffers [get_cells -quiet port_buffer_*]
+  if {[llength $buffers] > 0} {
+    set_dont_touch $buffers
+  }
   return $added
 }

@@ -186,10 +186,13 @@ def test_scan_reads_clears_and_breaks_ties_low():
 
 
 def test_period_keeps_counts_below_saturation():
-    # 2,117,151 cycles at one pulse per 52 cycles hold 40,714.4 gaps, so at most 40,715 pulses
-    assert period_bound(2**21 - 1, 20000) == 40715
-    assert period_bound(2**21 - 1, 20000) < COUNT_MAX
-    assert period_bound(2**22 - 1, 20000) > COUNT_MAX
+    # A scan of four lanes under the heaviest traffic takes about 40,000 cycles (specification, period derivation).
+    # 2,137,151 cycles at one pulse per 52 cycles hold 41,099.1 gaps, so at most 41,100 pulses.
+    assert period_bound(2**21 - 1, 40000) == 41100
+    assert period_bound(2**21 - 1, 40000) < COUNT_MAX
+    # A 22-bit period would allow 4,234,303 / 52 + 1 = 81,429 and could saturate.
+    assert period_bound(2**22 - 1, 40000) == 81429
+    assert period_bound(2**22 - 1, 40000) > COUNT_MAX
 
 
 def test_counts_saturate():
