@@ -17,7 +17,7 @@ LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES := $(shell cat rtl/files.f)
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan place cts groute route eco final views timing bench function model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco final views timing timing-routed bench function model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
 all: place
 
 # Keep a key for each stage
@@ -85,6 +85,11 @@ timing:
 	@test -n "$(TIMING_DB)" || { echo "make: no database to time, run make synth first"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/reports
 	TIMING_DB=$(TIMING_DB) $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/reports/timing_$(basename $(notdir $(TIMING_DB))).txt
+
+# Report SS timing and the read ports of the final database on its extracted parasitics
+timing-routed: $(BUILD_DIR)/9_final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	$(OPENROAD) flow/report_routed.tcl 2>&1 | tee $(BUILD_DIR)/reports/timing_routed.txt
 
 # Write the IR feed points from the power grid
 power-sources: $(BUILD_DIR)/3_pdn.odb

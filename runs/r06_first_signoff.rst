@@ -58,3 +58,28 @@ address decode of the lane configuration registers, and the hold miss is one
 scan path. The ports without a buffer drive a synchronizer or a scan flop
 directly, so ``repair_design`` never saw a reason to buffer them. All are fixed
 by the scripted ECO stage (``flow/eco.tcl``, r07).
+
+Routed read ports
+-----------------
+
+``flow/report_routed.tcl`` (``make timing-routed``) was run later on the same
+database with its SS parasitics (``9_final_SS.spef``). It agrees with the
+sign-off run on the worst setup path (-3.53 ps, TNS -5.34 ps, hold at SS
++19.82 ps), and every read-port group is positive on the routed wires. Cell
+and wire delay are summed along the worst path into each group::
+
+   read port                flops   slack ps    cell ps    wire ps
+   lane 0 bound step 1          8      497.3      299.5       23.3
+   lane 0 bound step 3          8      328.8      461.4       45.6
+   lane 0 coef                 30      101.7      728.7       33.0
+   lane 1 bound step 3          8      311.6      462.5       26.2
+   lane 1 coef                 30      109.5      725.9       24.4
+   lane 2 bound step 5          8      358.1      482.5       22.5
+   lane 2 coef                 30       35.7      736.5       92.0
+   lane 3 bound step 3          8      336.2      465.6       16.8
+   lane 3 coef                 30      125.7      699.1       30.1
+
+(Excerpt: the first and worst bound step and the coefficient read of each
+lane; the other bound steps lie between +311.6 and +587.5 ps.) The
+coefficient reads are the binding ones, and lane 2's carries the longest wire
+(92 ps).
