@@ -135,7 +135,7 @@ puts [format "cts: after the tree, worst setup %.1f ps, hold %.1f ps" [worst_sla
 
 # Repair setup, then hold
 # The 6 ps hold margin covers hold reading worse at the chip's top than in the block alone.
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin 6
 puts "cts: repaired in [expr {[clock seconds] - $start}] s"
 

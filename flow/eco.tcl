@@ -87,7 +87,7 @@ global_connect
 
 # Repair setup and hold
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 6
 puts "eco: repaired in [expr {[clock seconds] - $start}] s"
 

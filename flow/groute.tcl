@@ -68,10 +68,10 @@ puts [format "groute: before repair, worst setup %.1f ps, hold %.1f ps" [worst_s
 # Detailed routing and extraction took 6 ps of setup and 5 ps of hold at FF from this estimate, which the margins
 # add to those of the tree stage.
 global_route -start_incremental
-buffer_bare_ports
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 12
+buffer_bare_ports
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_repaired

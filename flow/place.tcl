@@ -79,7 +79,8 @@ puts "place: scan chains stitched"
 
 # Buffer bare ports
 # Ports that reach only a synchronizer or a scan flop get no buffer from repair, and the sign-off's port_buffers check
-# wants one at every port (r06: 11 ports). The proc keeps them from removal by repair_timing.
+# wants one at every port (r06: 11 ports). They are not marked dont_touch, which would stop repair_design from
+# buffering their nets (RSZ-3006); instead repair_timing runs without buffer removal from here on.
 buffer_bare_ports
 
 # Check constraints, macros and supplies

@@ -225,12 +225,6 @@ proc buffer_bare_ports {{buffer_master BUFx2_ASAP7_75t_R}} {
     incr added
   }
   puts "ports: $added buffers added at ports"
-  # Keep port buffers from removal by repair_timing
-  # Supplies come first, since global_connect skips a cell marked dont_touch (ODB-0383).
   global_connect
-  set buffers [get_cells -quiet port_buffer_*]
-  if {[llength $buffers] > 0} {
-    set_dont_touch $buffers
-  }
   return $added
 }
