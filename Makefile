@@ -141,6 +141,10 @@ final-checks: $(BUILD_DIR)/9_final.odb
 	scripts/scan_shift.sh $(BUILD_DIR)/9_final.odb
 	FLOORPLAN_DB=$(BUILD_DIR)/9_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_final.txt
 	DATABASE=$(BUILD_DIR)/9_final.odb $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_final.txt
+	DATABASE=$(BUILD_DIR)/9_final.odb $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_tree_final.txt
+	$(OPENROAD) tests/cases/clock_faults.tcl 2>&1 | tee $(LOG_DIR)/clock_faults.log
+	! DATABASE=$(BUILD_DIR)/tests/clock_faults.odb $(OPENROAD) scripts/check_clock_tree.tcl > $(LOG_DIR)/check_clock_faults.log 2>&1
+	@echo "final-checks: the clock tree check failed on the faulty copy, as it must"
 
 # Run what continuous integration needs
 ci: model-test xprop function place check early

@@ -537,6 +537,13 @@ pins. The tree is built so that the port registers at the west and east edges
 see little skew from the mean arrival, because the port budgets count from
 that mean.
 
+Each tree must reach its registers within half its period, so that the 5% OCV
+on the tree costs at most 2.5% of the period, and the latest register may be
+at most 15% of the period after the earliest (141 ps for ``clk``). Arrivals
+are taken midway between early and late at each register's active edge, as
+the port budgets take them, at SS and FF. ``scripts/check_clock_tree.tcl``
+holds the final layout to these limits.
+
 Power grid
 ~~~~~~~~~~
 
