@@ -22,7 +22,6 @@ read_corner_libs {SS FF}
 set_platform_rc
 set_platform_dont_use
 set_wire_rc -clock -layer M5
-set block [ord::get_db_block]
 
 # Read parasitics by corner
 # The kit has one set of extraction rules, so both corners read the same parasitics.
@@ -35,6 +34,41 @@ set ::clock_tree_built 1
 set flow_both_modes 1
 read_sdc $func_sdc
 puts [format "eco: before repair, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Swap Vt on the routed cells first
+# A swap keeps the cell's outline and pins, so it needs no new routing. r08's reroute of 297 nets after placed repairs
+# stopped on a pin without access (DRT-1231), and its only setup repair was one Vt swap.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffer_removal
+set block [ord::get_db_block]
+
+# Count ports without a buffer
+set bare_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ctl_clk}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $cell] && ![string match INV* $cell]} {
+      incr bare_ports
+      break
+    }
+  }
+}
+
+# Keep the routed wires when nothing else is left
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set slew_faults [sta::max_slew_violation_count]
+puts [format "eco: after Vt swaps, worst setup %.1f ps, hold %.1f ps, %d slew faults, %d ports without a buffer" \
+  $setup $hold $slew_faults $bare_ports]
+if {$setup >= 0 && $hold >= 0 && $slew_faults == 0 && $bare_ports == 0} {
+  puts "eco: no placed repair needed, writing $build_dir/8_eco.odb with its routed wires"
+  write_db $build_dir/8_eco.odb
+  puts "eco: done in [expr {[clock seconds] - $start}] s"
+  exit 0
+}
 
 # Record each net's pins and places
 proc net_records {} {
