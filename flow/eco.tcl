@@ -39,7 +39,8 @@ puts [format "eco: before repair, worst setup %.1f ps, hold %.1f ps" [worst_slac
 # A swap keeps the cell's outline and pins, so it needs no new routing. r08's reroute of 297 nets after placed repairs
 # stopped on a pin without access (DRT-1231), and its only setup repair was one Vt swap.
 # The incremental route comes first, since a swap marks the cell's nets dirty in the global router, which crashes
-# when it has no routing loaded. It also routes the nets that later port buffers add.
+# when it has no routing loaded. It also routes the nets that later port buffers add. Where only swaps were needed, the
+# route is left open, because closing it destroys the swapped cells' wires (two open nets in r08).
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffer_removal
 set block [ord::get_db_block]
@@ -68,7 +69,6 @@ puts [format "eco: after Vt swaps, worst setup %.1f ps, hold %.1f ps, %d slew fa
   $setup $hold $slew_faults $bare_ports]
 if {$setup >= 0 && $hold >= 0 && $slew_faults == 0 && $bare_ports == 0} {
   puts "eco: no placed repair needed, writing $build_dir/8_eco.odb with its routed wires"
-  global_route -end_incremental
   write_db $build_dir/8_eco.odb
   puts "eco: done in [expr {[clock seconds] - $start}] s"
   exit 0

@@ -22,6 +22,30 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Name each port's net after its port
+# The Verilog writer joins a port to the net of the port's name. A port buffer moved its port to a new net, so the two
+# nets trade names, else the netlist drives the port from inside and leaves the buffer's input open.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set old [$net getName]
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename "${old}_named"
+    $net rename $name
+    $other rename $old
+  } else {
+    $net rename $name
+  }
+  incr renamed
+}
+puts "final: $renamed port nets named after their ports"
+
 # Write database, DEF and netlist
 write_db $build_dir/9_final.odb
 write_def $build_dir/9_final.def
