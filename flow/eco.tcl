@@ -39,11 +39,16 @@ puts [format "eco: before repair, worst setup %.1f ps, hold %.1f ps" [worst_slac
 # A swap keeps the cell's outline and pins, so it needs no new routing. r08's reroute of 297 nets after placed repairs
 # stopped on a pin without access (DRT-1231), and its only setup repair was one Vt swap.
 # The incremental route comes first, since a swap marks the cell's nets dirty in the global router, which crashes
-# when it has no routing loaded. It also routes the nets that later port buffers add. Where only swaps were needed, the
-# route is left open, because closing it destroys the swapped cells' wires (two open nets in r08).
+# when it has no routing loaded. It also routes the nets that later port buffers add. Swaps made this way lose the
+# swapped cells' wires (two open nets in r08), so where only swaps are needed they are made again on the routed
+# database by flow/eco_swap.tcl in a session of its own.
+set block [ord::get_db_block]
+set routed_masters {}
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffer_removal
-set block [ord::get_db_block]
 
 # Count ports without a buffer
 set bare_ports 0
@@ -68,8 +73,20 @@ set slew_faults [sta::max_slew_violation_count]
 puts [format "eco: after Vt swaps, worst setup %.1f ps, hold %.1f ps, %d slew faults, %d ports without a buffer" \
   $setup $hold $slew_faults $bare_ports]
 if {$setup >= 0 && $hold >= 0 && $slew_faults == 0 && $bare_ports == 0} {
-  puts "eco: no placed repair needed, writing $build_dir/8_eco.odb with its routed wires"
-  write_db $build_dir/8_eco.odb
+  set swaps_file $build_dir/reports/eco_swaps.txt
+  set file [open $swaps_file w]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $routed_masters [$inst getName]] ne $master} {
+      puts $file "[$inst getName] $master"
+      incr swaps
+    }
+  }
+  close $file
+  puts "eco: no placed repair needed, $swaps Vt swaps on the routed database"
+  set ::env(SWAPS) $swaps_file
+  exec openroad -no_init -exit flow/eco_swap.tcl >@ stdout 2>@ stderr
   puts "eco: done in [expr {[clock seconds] - $start}] s"
   exit 0
 }
