@@ -606,8 +606,8 @@ at four lanes on the netlist of the current ``flow/synth.tcl``.
 The core is 0.7% smaller than the wanted area, because the row count moves in
 steps of eight rows. Before growth the synthesized cells and the macros fill
 48.9% of it, and with the allowance and the taps the projected utilization is
-56.4% (run figures). When the outline is set at RTL freeze, the allowance is
-corrected from the routed utilization measured at four lanes.
+56.4% (run figures). The routed block measured 55.92% at RTL freeze (run
+figure, r08), so the 20% allowance and this outline stand.
 
 In this floorplan each pair of history RAMs spans x = 12.1 to 39.0 um, inside
 the west third, and each pair of histogram RAMs spans x = 111.0 to 154.5 um,

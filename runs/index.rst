@@ -82,3 +82,12 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 760,736 at 30% of pass 1
      - 72,657
+   * - r08 (``r08_clean_signoff.rst``)
+     - 4
+     - clean checkout, GDS, whole sign-off: SIGNOFF PASS
+     - +12.2
+     - 0
+     - +1.7
+     - 0
+     - 0 / 0
+     - 73,693, 10,613

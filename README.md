@@ -10,7 +10,7 @@ periodically moves each channel to its fullest bin, which selects the filter
 coefficients that the channel uses. The block is hardened as one flat ASAP7
 macro at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) with eight SRAM macros.
 
-![Routed layout, cells coloured by lane](runs/layout.png)
+![Routed layout, cells coloured by unit](runs/layout.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the review
@@ -18,60 +18,61 @@ of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The figures come from run r06 (`runs/r06_first_signoff.rst`): the four-lane
-block built by the flow of commit df4cf81 up to the final stage, checked by
-`signoff run signoff/bcid.toml` as configured in commit 316188d and by the
-project's own scripts. **The block is not signed off.** The
-sign-off command ended with SIGNOFF FAIL on two checks, slack and electrical,
-whose four small misses stand in `signoff/pending` with their figures. A
-second whole run of the same database with `--record` gave the same verdict
-(it had started before the list was written) and wrote `runs/signoff.csv`.
-With the list in place, a run of the two checks alone reports them OPEN, so a
-whole run now ends SIGNOFF OPEN.
+The figures come from run r08 (`runs/r08_clean_signoff.rst`): the block built
+by `make signoff NUM_THREADS=12` in a clean checkout, synthesis to detailed
+route at commit cf0f7e2 and the ECO, final stage, views and sign-off at
+commit 7fb4d42, whose stage keys for synthesis to detailed route are the
+same. `signoff run signoff/bcid.toml` ended with **SIGNOFF PASS** (28 checks
+passed, none open), and the project's own checks of the final layout passed.
 
-| Target | Specification | Measured (r06) | Met |
+| Target | Specification | Measured (r08) | Met |
 |---|---|---|---|
-| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | -3.5 ps on 2 of 23,891 endpoints | no |
-| Hold at SS, TT and FF | 8 ps uncertainty | +19.8 / +9.6 / -0.4 ps (one scan path at FF) | no |
-| Slew | Liberty and SDC limits | 9 pins over 320 ps at SS, worst 330 ps | no |
-| Buffer at every port | sign-off rule | 11 ports reach a flop directly | no |
-| Utilization | 56% | 55.61% | yes |
-| SLVT share | at most 32% of cells | 15.48% | yes |
+| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +12.2 ps (TT +218.0, FF +316.4) | yes |
+| Hold at SS, TT and FF | 8 ps uncertainty | +17.2 / +12.0 / +1.7 ps | yes |
+| Slew, capacitance | Liberty and SDC limits | no pin over | yes |
+| Buffer at every port | sign-off rule | every port | yes |
+| Utilization | 56% | 55.92% | yes |
+| SLVT share | at most 32% of cells | 15.27% | yes |
 | Static IR drop per rail | at most 3%, fed at the M9 strap ends | 1.62% (11.3 mV at 85.8 mW) | yes |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | yes |
 | DRC, LVS, routing | no marker | 0, pass, 0 router markers | yes |
 | Outline | 3:2, wider than tall | 202.500 x 135.000 um | yes |
-| Read ports closed | every group | every group positive at placement (r02, r05) | yes, at placement |
+| Clock trees | insertion at most half the period, spread at most 15% | clk 304.6 to 366.0 ps at SS, spread 61.4 ps | yes |
+| Read ports closed | every group | every group positive on the routed block, worst +34.9 ps | yes |
 | Lane throughput | 1000 per mille | 1000 | yes |
 | Result latency | at most 9 cycles | 8 | yes |
-| Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 72,571 placed with taps | estimate low |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 30/30 and 19/20 | yes |
+| Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 73,693 placed with taps | estimate low |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 95% | yes |
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | yes |
 | Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | yes |
+| Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | yes |
 
-## Status
+The design is flat, so the sign-off run's timing is already flat timing.
 
-Closed: the full-size RTL with its bench, model and specification; the flow
-from synthesis to GDS and hand-off views; a whole sign-off run with DRC, LVS,
-IR drop and every functional check passing.
+## RTL freeze
 
-Open, with the cause and the next step for each:
+The RTL is frozen at commit f69da56; `rtl/` has not changed since, and r08
+was built from it. The outline is a 202.500 x 135.000 um die (3:2) with a
+198.180 x 130.680 um core, which puts the routed block at 55.92% (r08). The
+floorplan derives it from the synthesized cell area with a 20% growth
+allowance, and the measured utilization confirms that allowance. A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message.
 
-- Setup, hold, slew and port buffers (r06). The scripted ECO stage
-  (`flow/eco.tcl`) adds the 11 port buffers and repairs setup, hold and slew on
-  the routed database. Its first run (r07) left 760,736 router markers at 30%
-  of the first pass, because it extracted parasitics in the routing session,
-  which drops the router's patches. Extraction now runs in its own session; the
-  corrected ECO and a whole sign-off run of its result are the next work. Its
-  slew repair also needs a margin, because the flow saw one slew fault where
-  sign-off saw nine.
-- The design is flat, so the sign-off run's timing is already flat timing.
-- `make signoff` has run stage by stage on this checkout, not yet in one pass
-  from a clean checkout.
-- The read-port report (`make timing`) was last run on a placed database; the
-  routed figures come from the sign-off run, which does not split wire and cell
-  delay.
-- RTL freeze has not been declared.
+## Open items
+
+- Hold at FF is +1.7 ps in the block alone. On this kit hold read 4 to 6 ps
+  worse in flat timing at a chip's top than in a block alone, so the margin
+  does not yet cover integration.
+- The ECO (`flow/eco.tcl`) first tries Vt swaps, which keep the routed wires,
+  and that path closed r08 with one swap. Its other path, placed repair with
+  a reroute, stopped on this database with DRT-1231 and has not yet been seen
+  to converge.
+- The clean checkout ran synthesis to detailed route in one pass and the ECO
+  and later stages in a second pass after the ECO was mended. A single
+  uninterrupted pass of the final commit has not been recorded.
+- The size estimate of 50,000 placed cells was low by about 40% at four lanes
+  (doc/design_review.rst, L1).
 
 ## What you need
 
@@ -99,6 +100,7 @@ database.
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | every check of `signoff run signoff/bcid.toml`, then the project's own scripts |
 | `make timing` | SS timing and the read-port report of the latest database |
+| `make timing-routed` | the same on the final database with its extracted parasitics |
 | `make bench`, `make function` | the bench alone, or with coverage and mutants |
 
 Each stage saves a database and is redone only when the content of its inputs
@@ -115,6 +117,6 @@ command line.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits, power sources and, while any item is open, the pending list |
 | `doc/` | specification, interface and review |
 | `runs/` | run table, run records and pictures |
