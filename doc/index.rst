@@ -9,4 +9,5 @@ calorimeter trigger filter chip, hardened as one flat ASAP7 macro at 941 ps.
 
    specification
    interface
+   integration
    design_review
