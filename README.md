@@ -98,7 +98,7 @@ database.
 | `make route` | clock tree, global route and detailed route |
 | `make final` | fill, final database, netlist, parasitics and GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | every check of `signoff run signoff/bcid.toml`, then the project's own scripts |
+| `make signoff` | every check of `signoff run signoff/bcid.toml`, then the project's own checks of the final layout: four-state reset simulation, scan shift, floorplan, utilization, SLVT and pins, clock report, and clock tree limits. The four-state simulation and the clock tree check run their failing cases there too; the floorplan check has its own in `make check`, and the scan shift in `scripts/scan_shift.sh --broken` |
 | `make timing` | SS timing and the read-port report of the latest database |
 | `make timing-routed` | the same on the final database with its extracted parasitics |
 | `make bench`, `make function` | the bench alone, or with coverage and mutants |
