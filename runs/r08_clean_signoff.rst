@@ -167,6 +167,25 @@ the clock report, and the clock tree check (and its failing copy).
      - 0, 0
      - 0, 0
 
+Worst paths on the final layout
+-------------------------------
+
+From ``build/bcid/reports/9_final_setup.rpt`` and ``9_final_hold.rpt``
+(flow extraction, SS for setup and both corners for hold)::
+
+   setup  group path   access_addr[9]_reg/D                                  +611.79 ps
+   setup  clk          u_core_regs.regfile_rdata_q[0]_reg/D                  +12.17 ps
+   setup  clk          g_lane[2]...g_channel[20].u_phase_gate.u_icg/ENA      +18.31 ps
+   setup  ctl_clk      scan_out[8] (output)                                  +4728.41 ps
+   hold   clk          g_lane[0].u_hist.u_hist_ram.u_macro/we_in             +1.66 ps
+   hold   clk          g_lane[3].u_hist.overflow_clear_reg/SI                +6.96 ps
+   hold   ctl_clk      u_regport.addr_pin_q[1]_reg/D                         +11.59 ps
+
+The setup endpoint that the Vt swap repaired, ``regfile_rdata_q[0]``, is now
+the worst at +12.2 ps. The worst hold endpoint is the write enable of lane 0's
+histogram RAM at FF, whose hold requirement comes from the macro's typical
+timing view, which sign-off also marks as an estimate.
+
 Routed read ports
 -----------------
 
@@ -188,7 +207,8 @@ Lane 2's coefficient read is again the binding one, with the longest wire.
 Not checked and still weak
 --------------------------
 
-- Hold at FF is +1.7 ps on the block alone. Hold read 4 to 6 ps worse in flat
+- Hold at FF is +1.7 ps on the block alone, at an SRAM write enable whose
+  hold figure is an estimate from a typical-only view. Hold read 4 to 6 ps worse in flat
   timing at a chip's top than in a block alone on this kit, so the block's
   hold margin at FF does not yet cover integration.
 - The ECO's placed repair and reroute did not converge on this database
