@@ -204,6 +204,18 @@ Routed read ports
 
 Lane 2's coefficient read is again the binding one, with the longest wire.
 
+Single pass
+-----------
+
+A second clean checkout of commit 7fb4d42 ran ``make signoff NUM_THREADS=12``
+in one uninterrupted pass. Synthesis, placement, the tree, global route and
+the detailed router's marker counts repeated exactly (21,214, 2,974, 2,338
+and on to 0), the ECO made the same single Vt swap, and the sign-off command
+ended with SIGNOFF PASS (28 checks). Its report.json figures equal this
+run's in all 97 but the RTL simulation's run time. The project's own checks
+that follow the command were still running when this record was written;
+they passed on r08's identical layout.
+
 Not checked and still weak
 --------------------------
 
@@ -213,6 +225,3 @@ Not checked and still weak
   hold margin at FF does not yet cover integration.
 - The ECO's placed repair and reroute did not converge on this database
   (DRT-1231). Only the Vt swap path has been seen to work.
-- ``make signoff`` ran from a clean checkout through detailed routing in one
-  pass, and the ECO and everything after it in a later pass of the same
-  checkout, as described above.

@@ -24,6 +24,10 @@ route at commit cf0f7e2 and the ECO, final stage, views and sign-off at
 commit 7fb4d42, whose stage keys for synthesis to detailed route are the
 same. `signoff run signoff/bcid.toml` ended with **SIGNOFF PASS** (28 checks
 passed, none open), and the project's own checks of the final layout passed.
+A second clean checkout of commit 7fb4d42 then ran `make signoff
+NUM_THREADS=12` in one uninterrupted pass, from synthesis to the sign-off
+verdict, and ended with **SIGNOFF PASS** (28 checks) on the same figures
+(every report.json figure equal but the RTL simulation's run time).
 
 | Target | Specification | Measured (r08) | Met |
 |---|---|---|---|
@@ -68,9 +72,6 @@ commit message.
   and that path closed r08 with one swap. Its other path, placed repair with
   a reroute, stopped on this database with DRT-1231 and has not yet been seen
   to converge.
-- The clean checkout ran synthesis to detailed route in one pass and the ECO
-  and later stages in a second pass after the ECO was mended. A single
-  uninterrupted pass of the final commit has not been recorded.
 - The size estimate of 50,000 placed cells was low by about 40% at four lanes
   (doc/design_review.rst, L1).
 
