@@ -78,3 +78,8 @@ min = 1000
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 9
+
+# outline at RTL freeze: 202.5 x 135.0 um (3:2), the routed block at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27337.5
