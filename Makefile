@@ -17,7 +17,7 @@ LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES := $(shell cat rtl/files.f)
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan place cts groute route eco final views timing timing-routed bench function model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco final views timing timing-routed bench function mutant-proof model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
 all: place
 
 # Keep a key for each stage
@@ -102,6 +102,10 @@ bench:
 # Check the bench's coverage and mutants too
 function:
 	signoff run signoff/bcid.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bcid.function -j $(NUM_THREADS)
+
+# Prove the mutant that the bench leaves alive equivalent to the design
+mutant-proof:
+	tests/mutant_proof/run_proof.sh
 
 # Test the reference model
 model-test:

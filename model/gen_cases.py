@@ -1130,7 +1130,7 @@ def case_regmap():
             case.read(lane_address(lane, offset))
     case.write(PERIOD_ADDRESS, 0)
 
-    # A period write clears the request kept during a running scan, and the scan completes
+    # A period write lets the running scan and a request kept behind it complete
     case.note("period")
     case.write(PERIOD_ADDRESS, 100)
     case.poll(STATUS_ADDRESS, 3, 3, 2)

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Equivalence proof of the minimum target mutant
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# Run one proof and set status to its verdict (PASS, FAIL, TIMEOUT or ERROR)
+# SBY takes the paths of its source files from the folder it starts in, so it starts beside the .sby file.
+prove() {
+    local sby_file=$1
+    local job=$2
+    (cd "$(dirname "$sby_file")" && sby -f -d "$job" "$(basename "$sby_file")") > "$job.log" 2>&1 || true
+    grep -h "summary: engine\|failed assertion\|DONE" "$job.log" | sed 's/^SBY [0-9:]* \[[^]]*\] /mutant-proof:   /' || true
+    status=$(cut -d ' ' -f 1 "$job/status" 2>/dev/null || echo ERROR)
+}
+
+# Prove the mutant equivalent to the design
+echo "mutant-proof: proving tests/mutant_proof/bcid_core_regs_mutant.v against rtl/bcid_core_regs.v"
+prove tests/mutant_proof/core_regs_mutant.sby "$work/equivalent"
+if [ "$status" != PASS ]; then
+    echo "mutant-proof: FAIL, the proof ended with $status"
+    exit 1
+fi
+echo "mutant-proof: from a zero start, no input sequence makes any output of the pair differ"
+
+# Stick the minimum target enable at 0 in a copy and expect the proof to find it
+echo "mutant-proof: proving a copy whose minimum target is never loaded"
+mkdir -p "$work/stuck/rtl" "$work/stuck/tests/mutant_proof"
+cp rtl/bcid_sync.v rtl/bcid_regport.v rtl/bcid_core_regs.v "$work/stuck/rtl/"
+cp tests/mutant_proof/*.v tests/mutant_proof/*.sv tests/mutant_proof/*.sby "$work/stuck/tests/mutant_proof/"
+sed -i "s/^    if (~access_valid) begin$/    if (1'b0) begin/" "$work/stuck/tests/mutant_proof/bcid_core_regs_mutant.v"
+if cmp -s tests/mutant_proof/bcid_core_regs_mutant.v "$work/stuck/tests/mutant_proof/bcid_core_regs_mutant.v"; then
+    echo "mutant-proof: FAIL, the inverted enable was not found in the mutant copy"
+    exit 1
+fi
+prove "$work/stuck/tests/mutant_proof/core_regs_mutant.sby" "$work/stuck/job"
+if [ "$status" != FAIL ]; then
+    echo "mutant-proof: FAIL, the copy with a stuck enable ended with $status instead of a counterexample"
+    exit 1
+fi
+echo "mutant-proof: the stuck copy gave a counterexample, as it must"
+echo "mutant-proof: PASS"

@@ -53,6 +53,11 @@ verdict, and ended with **SIGNOFF PASS** (28 checks) on the same figures
 
 The design is flat, so the sign-off run's timing is already flat timing.
 
+The one control mutant that the bench leaves alive inverts the load enable of
+`minimum_target_q` in `bcid_core_regs`. The target is read only two cycles
+after the access starts, and the register port starts no access in between,
+so no input can make it visible. `make mutant-proof` proves this with SBY.
+
 ## RTL freeze
 
 The RTL is frozen at commit f69da56; `rtl/` has not changed since, and r08
@@ -79,7 +84,7 @@ commit message.
 
 These tools must be on the path: `signoff` (the sign-off command, which is the
 project's sign-off: only SIGNOFF PASS is signed off), `yosys` (with
-`read_slang`), `openroad`, `verilator`, `iverilog`, `klayout`, `make` and
+`read_slang`), `sby`, `openroad`, `verilator`, `iverilog`, `klayout`, `make` and
 `python3` with `pytest`. `FLOW_HOME` must point at OpenROAD-flow-scripts,
 whose ASAP7 platform supplies the cell and macro views. No kit file is copied
 into this repository.
@@ -103,6 +108,7 @@ database.
 | `make timing` | SS timing and the read-port report of the latest database |
 | `make timing-routed` | the same on the final database with its extracted parasitics |
 | `make bench`, `make function` | the bench alone, or with coverage and mutants |
+| `make mutant-proof` | the formal proof that the one mutant the bench leaves alive changes no output, and the same proof failing on a copy with a stuck enable |
 
 Each stage saves a database and is redone only when the content of its inputs
 changes. `LANES` (default 4) and `NUM_THREADS` (default 4) can be set on the
@@ -113,7 +119,7 @@ command line.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; `rtl/models/` behavioural SRAM models |
-| `tb/`, `tests/` | top-level bench, generated cases, model tests, four-state and scan simulations |
+| `tb/`, `tests/` | top-level bench, generated cases, model tests, four-state and scan simulations, mutant proof |
 | `model/` | bit-exact Python reference model and case generator |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
