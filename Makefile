@@ -17,7 +17,7 @@ LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES := $(shell cat rtl/files.f)
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan place cts groute route eco final views timing timing-routed bench function mutant-proof model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco final views views-check timing timing-routed bench function mutant-proof model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
 all: place
 
 # Keep a key for each stage
@@ -38,7 +38,7 @@ $(eval $(call stage_key,place,flow/place.tcl flow/scan_stitch.tcl flow/report_ti
 $(eval $(call stage_key,cts,flow/cts.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,place))
 $(eval $(call stage_key,groute,flow/groute.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,cts))
 $(eval $(call stage_key,route,flow/droute.tcl flow/platform.tcl,groute))
-$(eval $(call stage_key,eco,flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl flow/platform.tcl constraints/bcid_func.sdc,route))
+$(eval $(call stage_key,eco,flow/eco.tcl flow/eco_repair.tcl flow/eco_swap.tcl flow/extract.tcl flow/platform.tcl constraints/bcid_func.sdc,route))
 $(eval $(call stage_key,final,flow/final.tcl flow/stream_gds.py scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,eco))
 
 # Synthesize
@@ -79,6 +79,19 @@ views: $(BUILD_DIR)/9_final.odb
 	@mkdir -p $(LOG_DIR)
 	for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log; done
 
+# Check the hand-off views against the final layout
+# It reads the views that make views wrote last.
+# The check runs once more on two faulty models, an SS model with the input drivers counted in and an FF model
+# written with SS loaded too, where it must fail at both corners.
+views-check: $(BUILD_DIR)/9_final.odb
+	@mkdir -p $(BUILD_DIR)/reports $(LOG_DIR)
+	scripts/views_check.sh --views $(BUILD_DIR)/views --database $(BUILD_DIR)/9_final.odb --work $(BUILD_DIR)/views_check 2>&1 | tee $(BUILD_DIR)/reports/views_check.txt
+	for fault in driver corners; do FAULT=$$fault $(OPENROAD) tests/cases/views_faults.tcl 2>&1 | tee $(LOG_DIR)/views_faults_$$fault.log; done
+	! scripts/views_check.sh --views $(BUILD_DIR)/views --models $(BUILD_DIR)/tests/views_faults --database $(BUILD_DIR)/9_final.odb --corners "SS FF" --work $(BUILD_DIR)/tests/views_check > $(LOG_DIR)/views_check_faults.log 2>&1
+	grep '^views_compare: FAIL, .* at SS' $(LOG_DIR)/views_check_faults.log
+	grep '^views_compare: FAIL, .* at FF' $(LOG_DIR)/views_check_faults.log
+	@echo "views-check: the check failed on both faulty models, as it must"
+
 # Report SS timing of the latest database, or of TIMING_DB
 TIMING_DB ?= $(lastword $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 5_place.odb 6_cts.odb 7_groute.odb 8_route.odb 9_final.odb)))
 timing:
@@ -86,10 +99,11 @@ timing:
 	@mkdir -p $(BUILD_DIR)/reports
 	TIMING_DB=$(TIMING_DB) $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/reports/timing_$(basename $(notdir $(TIMING_DB))).txt
 
-# Report SS timing and the read ports of the final database on its extracted parasitics
+# Report SS timing, the read ports and the port windows of the final database on its extracted parasitics
 timing-routed: $(BUILD_DIR)/9_final.odb
 	@mkdir -p $(BUILD_DIR)/reports
 	$(OPENROAD) flow/report_routed.tcl 2>&1 | tee $(BUILD_DIR)/reports/timing_routed.txt
+	$(OPENROAD) scripts/port_windows.tcl 2>&1 | tee $(BUILD_DIR)/reports/port_windows.txt
 
 # Write the IR feed points from the power grid
 power-sources: $(BUILD_DIR)/3_pdn.odb
@@ -132,9 +146,10 @@ check: $(BUILD_DIR)/5_place.odb
 	@echo "check: the floorplan check failed on the faulty copy, as it must"
 
 # Run every sign-off check on the final database
+# SIGNOFF_FLAGS passes --release or --record to the command.
 # The project's own checks of the final layout follow, so that every one runs even when the command fails.
 signoff: $(BUILD_DIR)/9_final.odb views
-	signoff run signoff/bcid.toml --out $(SIGNOFF_DIR)/bcid -j $(NUM_THREADS); echo $$? > $(SIGNOFF_DIR)/bcid.status
+	signoff run signoff/bcid.toml --out $(SIGNOFF_DIR)/bcid -j $(NUM_THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_DIR)/bcid.status
 	$(MAKE) final-checks
 	@test "$$(cat $(SIGNOFF_DIR)/bcid.status)" = 0
 
@@ -149,8 +164,9 @@ final-checks: $(BUILD_DIR)/9_final.odb
 	$(OPENROAD) tests/cases/clock_faults.tcl 2>&1 | tee $(LOG_DIR)/clock_faults.log
 	! DATABASE=$(BUILD_DIR)/tests/clock_faults.odb $(OPENROAD) scripts/check_clock_tree.tcl > $(LOG_DIR)/check_clock_faults.log 2>&1
 	@echo "final-checks: the clock tree check failed on the faulty copy, as it must"
+	$(MAKE) views-check timing-routed
 
 # Run what continuous integration needs
-ci: model-test xprop function place check early
+ci: model-test xprop function mutant-proof place check early
 
 FORCE:

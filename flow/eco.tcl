@@ -1,246 +1,57 @@
 # Timing ECO on the routed block
 
 source [file join [file dirname [info script]] platform.tcl]
-set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bcid"}]
-set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/bcid_func.sdc"}]
 file mkdir $build_dir/reports
 set start [clock seconds]
 
 # Extract the routed wires in a session of their own
 # Extraction drops the router's patches from the database in memory, and a detailed route after it in one session
-# met 760,000 markers, so this session only reads the result.
+# met 760,000 markers, so the repair session only reads the result.
 set ::env(DATABASE) $build_dir/8_route.odb
 set ::env(SPEF) $build_dir/8_route.spef
 exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 
-# Read the routed block
-puts "eco: reading $build_dir/8_route.odb"
-read_db $build_dir/8_route.odb
-read_corner_libs {SS FF}
-set_platform_rc
-set_platform_dont_use
-set_wire_rc -clock -layer M5
+# Start with no extra nets to reroute
+set extra_file $build_dir/reports/eco_extra_pins.txt
+set ::env(ECO_EXTRA_PINS) $extra_file
+close [open $extra_file w]
 
-# Read parasitics by corner
-# The kit has one set of extraction rules, so both corners read the same parasitics.
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/8_route.spef
-}
-
-# Read constraints with scan paths timed
-set ::clock_tree_built 1
-set flow_both_modes 1
-read_sdc $func_sdc
-puts [format "eco: before repair, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-
-# Swap Vt on the routed cells first
-# A swap keeps the cell's outline and pins, so it needs no new routing. r08's reroute of 297 nets after placed repairs
-# stopped on a pin without access (DRT-1231), and its only setup repair was one Vt swap.
-# The incremental route comes first, since a swap marks the cell's nets dirty in the global router, which crashes
-# when it has no routing loaded. It also routes the nets that later port buffers add. Swaps made this way lose the
-# swapped cells' wires (two open nets in r08), so where only swaps are needed they are made again on the routed
-# database by flow/eco_swap.tcl in a session of its own.
-set block [ord::get_db_block]
-set routed_masters {}
-foreach inst [$block getInsts] {
-  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffer_removal
-
-# Count ports without a buffer
-set bare_ports 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ctl_clk}} {
-    continue
+# Repair and reroute, adding the pins that lose access
+# The router can stop with DRT-1231 on a pin whose net was not touched, once a neighbor moves in beside it. That pin's
+# wires are then destroyed too, and the repair, which is repeatable, runs again from the routed database.
+set attempts 4
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  set log $build_dir/reports/eco_attempt_$attempt.log
+  puts "eco: attempt $attempt, log $log"
+  set failed [catch {
+    exec openroad -no_init -threads $threads -exit flow/eco_repair.tcl |& tee $log >@ stdout
+  }]
+  if {!$failed} {
+    puts "eco: done in [expr {[clock seconds] - $start}] s after $attempt attempts"
+    exit 0
   }
-  foreach iterm [$net getITerms] {
-    set cell [[[$iterm getInst] getMaster] getName]
-    if {![string match BUF* $cell] && ![string match INV* $cell]} {
-      incr bare_ports
-      break
+
+  # Find the pins that lost access
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
+    foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $line] {
+      lappend pins [string trimright $token ".,:;"]
     }
   }
-}
-
-# Keep the routed wires when nothing else is left
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-set slew_faults [sta::max_slew_violation_count]
-puts [format "eco: after Vt swaps, worst setup %.1f ps, hold %.1f ps, %d slew faults, %d ports without a buffer" \
-  $setup $hold $slew_faults $bare_ports]
-if {$setup >= 0 && $hold >= 0 && $slew_faults == 0 && $bare_ports == 0} {
-  set swaps_file $build_dir/reports/eco_swaps.txt
-  set file [open $swaps_file w]
-  set swaps 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict get $routed_masters [$inst getName]] ne $master} {
-      puts $file "[$inst getName] $master"
-      incr swaps
-    }
+  if {![llength $pins]} {
+    error "eco: attempt $attempt failed without DRT-1231, see $log"
+  }
+  set file [open $extra_file a]
+  foreach pin [lsort -unique $pins] {
+    puts "eco: pin $pin lost access, its net will be rerouted"
+    puts $file $pin
   }
   close $file
-  puts "eco: no placed repair needed, $swaps Vt swaps on the routed database"
-  set ::env(SWAPS) $swaps_file
-  exec openroad -no_init -exit flow/eco_swap.tcl >@ stdout 2>@ stderr
-  puts "eco: done in [expr {[clock seconds] - $start}] s"
-  exit 0
 }
-
-# Record each net's pins and places
-proc net_records {} {
-  set records {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    dict set records [$net getName] [lsort $pins]
-  }
-  return $records
-}
-
-# Remove fill
-remove_fillers
-set before [net_records]
-
-# Record every cell's master and place
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Lock the placed cells
-# Only new and resized cells may then move in legalization.
-set locked {}
-set masters {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-    dict set masters $inst [$inst getMaster]
-  }
-}
-puts "eco: [llength $locked] cells locked"
-
-# Buffer bare ports
-# The new buffers are left unlocked, so that legalization moves them into rows.
-buffer_bare_ports
-global_connect
-
-# Repair setup and hold
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 6
-puts "eco: repaired in [expr {[clock seconds] - $start}] s"
-
-# Unlock resized cells
-foreach inst $locked {
-  if {[$inst getMaster] ne [dict get $masters $inst]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Legalize new and resized cells
-# New cells keep a free site on each side, as in every stage before, so that their pins don't crowd their neighbors'.
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# List nets whose pins changed
-set reroute {}
-dict for {name pins} [net_records] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    dict set reroute $name 1
-  }
-}
-puts "eco: [dict size $reroute] nets changed"
-
-# Mark rows around new, moved and resized cells
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [ord::microns_to_dbu 1.0]
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $places $name] && [dict get $places $name] eq $state} {
-    continue
-  }
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-    dict lappend touched $near [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-  }
-}
-
-# List nets of the cells beside them
-# Such a cell's pins can lose the access points of their old wires, which stops the router (DRT-1231).
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  if {[[$inst getMaster] isBlock] || ![dict exists $touched $row]} {
-    continue
-  }
-  foreach span [dict get $touched $row] {
-    lassign $span x0 x1
-    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set reroute [$net getName] 1
-      }
-    }
-    break
-  }
-}
-
-# Destroy their wires
-# Every other net keeps its wires.
-dict for {name flag} $reroute {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $reroute] nets to reroute"
-
-# Write the routed database unchanged when nothing needs repair
-if {[dict size $reroute] == 0} {
-  global_route -end_incremental
-  puts "eco: nothing to repair, writing $build_dir/8_eco.odb unchanged"
-  write_db $build_dir/8_eco.odb
-  puts "eco: done in [expr {[clock seconds] - $start}] s"
-  exit 0
-}
-
-# Reroute changed nets
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-global_connect
-
-# Stop on markers or opens
-set markers [drt::detailed_route_num_drvs]
-puts "eco: $markers router markers"
-if {$markers > 0 || ![design_is_routed -verbose]} {
-  write_db $build_dir/8_eco_failed.odb
-  error "eco: $markers markers or open nets left, see $build_dir/reports/eco_route_drc.rpt"
-}
-
-# Write the repaired database
-puts "eco: writing $build_dir/8_eco.odb"
-write_db $build_dir/8_eco.odb
-puts "eco: done in [expr {[clock seconds] - $start}] s"
+error "eco: no converged reroute after $attempts attempts, see $build_dir/reports"

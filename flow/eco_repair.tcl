@@ -1,0 +1,264 @@
+# Timing repair and reroute on the routed block
+
+source [file join [file dirname [info script]] platform.tcl]
+set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bcid"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/bcid_func.sdc"}]
+set start [clock seconds]
+
+# Read the routed block
+puts "eco: reading $build_dir/8_route.odb"
+read_db $build_dir/8_route.odb
+read_corner_libs {SS FF}
+set_platform_rc
+set_platform_dont_use
+set_wire_rc -clock -layer M5
+
+# Read parasitics by corner
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/8_route.spef
+}
+
+# Read constraints with scan paths timed
+set ::clock_tree_built 1
+set flow_both_modes 1
+read_sdc $func_sdc
+puts [format "eco: before repair, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+report_checks -path_delay min -group_path_count 5 -format end -corner FF
+
+# Keep this much hold slack after the 8 ps uncertainty
+# Hold inside the block reads worse at a chip's top than alone, and the ECO's own extraction has matched sign-off's to
+# 0.1 ps, so the repair aims 2 ps above the 6 ps that the block keeps for integration.
+set hold_margin 8
+
+# Record each net's pins and places
+proc net_records {} {
+  set records {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set records [$net getName] [lsort $pins]
+  }
+  return $records
+}
+
+# Record the routed nets and cells
+set block [ord::get_db_block]
+set before [net_records]
+set routed_masters {}
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Swap Vt on the routed cells first
+# A swap keeps the cell's outline and pins, so it needs no new routing.
+# The incremental route comes first, since a swap marks the cell's nets dirty in the global router, which crashes
+# when it has no routing loaded. It also routes the nets that later port buffers add. Swaps made this way lose the
+# swapped cells' wires (two open nets in r08), so where only swaps are needed they are made again on the routed
+# database by flow/eco_swap.tcl in a session of its own.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffer_removal
+
+# Count ports without a buffer
+set bare_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ctl_clk}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $cell] && ![string match INV* $cell]} {
+      incr bare_ports
+      break
+    }
+  }
+}
+
+# Keep the routed wires when nothing else is left
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set slew_faults [sta::max_slew_violation_count]
+puts [format "eco: after Vt swaps, worst setup %.1f ps, hold %.1f ps, %d slew faults, %d ports without a buffer" \
+  $setup $hold $slew_faults $bare_ports]
+if {$setup >= 0 && $hold >= $hold_margin && $slew_faults == 0 && $bare_ports == 0} {
+  set swaps_file $build_dir/reports/eco_swaps.txt
+  set file [open $swaps_file w]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $routed_masters [$inst getName]] ne $master} {
+      puts $file "[$inst getName] $master"
+      incr swaps
+    }
+  }
+  close $file
+  puts "eco: no placed repair needed, $swaps Vt swaps on the routed database"
+  set ::env(SWAPS) $swaps_file
+  exec openroad -no_init -exit flow/eco_swap.tcl >@ stdout 2>@ stderr
+  puts "eco: done in [expr {[clock seconds] - $start}] s"
+  exit 0
+}
+
+# Remove fill
+remove_fillers
+
+# Record every cell's master and place
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Lock the placed cells
+# Only new and resized cells may then move in legalization.
+set locked {}
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    dict set masters $inst [$inst getMaster]
+  }
+}
+puts "eco: [llength $locked] cells locked"
+
+# Buffer bare ports
+# The new buffers are left unlocked, so that legalization moves them into rows.
+buffer_bare_ports
+global_connect
+
+# Repair slew and capacitance only where a Liberty limit is broken
+# The margins of the earlier stages are not applied again here. On a routed block, buffers that repair_design adds
+# for margin alone stopped the resizer (RSZ-0074, a new net that the incremental global route had not reached).
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+}
+
+# Repair setup and hold
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+puts [format "eco: repaired in %d s, worst setup %.1f ps, hold %.1f ps" \
+  [expr {[clock seconds] - $start}] [worst_slack -max] [worst_slack -min]]
+
+# Unlock resized cells
+foreach inst $locked {
+  if {[$inst getMaster] ne [dict get $masters $inst]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalize new and resized cells
+# New cells keep a free site on each side, as in every stage before, so that their pins don't crowd their neighbors'.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# List nets whose pins changed
+set reroute {}
+dict for {name pins} [net_records] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    dict set reroute $name 1
+  }
+}
+puts "eco: [dict size $reroute] nets changed"
+
+# Mark rows around new, moved and resized cells
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [ord::microns_to_dbu 1.0]
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $places $name] && [dict get $places $name] eq $state} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    dict lappend touched $near [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+}
+
+# List nets of the cells beside them
+# Such a cell's pins can lose the access points of their old wires, which stops the router (DRT-1231).
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  if {[[$inst getMaster] isBlock] || ![dict exists $touched $row]} {
+    continue
+  }
+  foreach span [dict get $touched $row] {
+    lassign $span x0 x1
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+    break
+  }
+}
+
+# Add pins that lost access in an earlier attempt
+set file [open $::env(ECO_EXTRA_PINS)]
+set extra_pins [split [string trim [read $file]] "\n"]
+close $file
+foreach pin $extra_pins {
+  set iterm [$block findITerm [string map {\\ ""} $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on pin $pin"
+  }
+  dict set reroute [[$iterm getNet] getName] 1
+}
+
+# Destroy their wires
+# Every other net keeps its wires.
+dict for {name flag} $reroute {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $reroute] nets to reroute"
+
+# Write the routed database unchanged when nothing needs repair
+if {[dict size $reroute] == 0} {
+  global_route -end_incremental
+  puts "eco: nothing to repair, writing $build_dir/8_eco.odb unchanged"
+  write_db $build_dir/8_eco.odb
+  puts "eco: done in [expr {[clock seconds] - $start}] s"
+  exit 0
+}
+
+# Reroute changed nets
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+
+# Stop on markers or opens
+set markers [drt::detailed_route_num_drvs]
+puts "eco: $markers router markers"
+if {$markers > 0 || ![design_is_routed -verbose]} {
+  write_db $build_dir/8_eco_failed.odb
+  error "eco: $markers markers or open nets left, see $build_dir/reports/eco_route_drc.rpt"
+}
+
+# Write the repaired database
+puts "eco: writing $build_dir/8_eco.odb"
+write_db $build_dir/8_eco.odb
+puts "eco: done in [expr {[clock seconds] - $start}] s"
