@@ -1,9 +1,11 @@
 Integration
 ===========
 
-The block is handed over as one flat macro. ``make views`` writes its views
-into ``build/bcid/views`` from the final database. The figures below come
-from run r08 (``runs/r08_clean_signoff.rst``).
+The block is handed over as one flat ASAP7 macro, 202.500 x 135.000 um, with
+signals on M2 to M7 and its supply on M9 straps. ``make views`` writes every
+view into ``build/bcid/views`` from the final database. The figures here come
+from run r08 (``runs/r08_clean_signoff.rst``) at commit 7fb4d42 unless a
+section names another source.
 
 Views
 -----
@@ -28,11 +30,90 @@ Views
    * - ``bcid.sdc``
      - the functional constraints as read on the final layout
 
-Each timing model is written from a session that loads only its own corner,
-because with several corners loaded the fast model takes the slow
+Load one corner in each timing session, with that corner's model, because a
+session with several corners loaded gives the fast model the slow
 clock-to-output delays and hides hold misses at the top. The models are
 written without the input driving cells of the block's SDC, so that the top
 counts its own drivers once.
+
+Models against the layout
+-------------------------
+
+``make views-check`` builds a small top that puts a register on every port of
+``bcid`` and times it at each corner twice, once with the block's timing model
+and once flat with ``bcid.v`` and the corner's SPEF. It prints the worst setup
+and hold slack of each interface in both, and fails when they differ by more
+than the bound derived below. It also holds the pin names, edges and layers of
+``bcid.lef`` to the final layout.
+
+The top is generated from ``bcid.v``. Each input is driven by a BUFx2 from
+its own register, as the block's constraints assume, and each output is
+captured by a register. ``make views-check`` then writes two faulty models, an
+SS model with the SDC's input drivers counted in and an FF model written with
+SS loaded as well, and fails unless the check fails on both. The top's
+registers are clocked straight from the clock ports, so their hold slack at
+the ``clk`` inputs is negative by about the block's insertion delay. Only the
+differences between the two views count.
+
+The timing models carry nominal delays. ``write_timing_model`` applies neither
+the block's 5% derates nor its clock uncertainty, so the check compares the two
+views without derates, where they must agree, and prints the slacks with the
+block's derates for reference. Derate the block's instance at your top like
+your own cells. Its clock-to-output arcs then match flat timing, but its setup
+and hold values at the inputs cannot follow, because each joins a data delay
+and a clock delay of opposite sign.
+
+The bound is 8 ps. Each input's setup and hold values are single numbers,
+taken with an ideal edge at the pin, and each output has one clock-to-output
+table over load, built from its driver's table at one input slew. In the kit's BUFx2
+table at SS the delay grows by 0.34 to 0.36 ps for each ps of input slew
+between 10 and 40 ps. A BUFx2 driving a block pin of about 1 fF gives an edge
+of 17 ps, so the block's first buffer runs about 6 ps slower than the model
+assumes. An output buffer fed by a slow stage, such as the 37 ps edge ahead
+of ``reg_rdata``, can be off by about 7 ps as well. The port wires, under
+0.2 kOhm and 0.5 fF, add less than 0.5 ps. Slopes and edges are smaller at TT
+and FF, so the SS figure bounds every corner.
+
+Hold at an output is printed but not bounded. Its model value comes from the
+same table as setup, which the bound already holds, and that table is written
+from the late arrival. Flat timing takes the early arrival at the lower end of
+each pin's capacitance range, about 25% below the upper end on the clock
+buffers, so the model reads hold at the outputs later than flat timing does.
+
+The models are written with the outputs unloaded, because
+``write_timing_model`` builds each output's table on top of the arrival at the
+SDC's load. A model written at the 4 fF of the block's constraints read the
+outputs 15 to 50 ps late at SS on a placed copy of the block and failed the
+check.
+
+With the block's derates, hold at the block's pins read better from the
+models than in flat timing by the following amounts, worst over the inputs
+and over the outputs. These figures come from a placed copy of the block
+with global-route parasitics, not from the final layout, on which the check
+has not yet run. Leave that much hold
+margin at the pins when you time the top with the models, or time hold at the
+top flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - SS
+     - TT
+     - FF
+   * - inputs
+     - +22.3 ps
+     - +18.7 ps
+     - +15.6 ps
+   * - outputs
+     - +15.5 ps
+     - +11.4 ps
+     - +9.0 ps
+
+The resets are not compared, because they are asynchronous and bounded in the
+block by ``set_max_delay``, which the model writes as a setup value only.
+Neither are ``test_mode`` and ``scan_en``, which are held at 0 in ``func``.
+The models and the check cover ``func`` only.
 
 Clocks
 ------
@@ -57,29 +138,143 @@ late at each register's active edge:
      - 83 ps
      - 67 ps
 
-At SS, the ``clk`` registers lie between 304.6 and 366.0 ps, and the port
-registers within 37 ps of the mean.
+At SS the ``clk`` registers lie between 304.6 and 366.0 ps, and
+the port registers within 37 ps of the mean.
 
-Hold at FF is +1.7 ps in the block alone. On this kit hold has read 4 to
-6 ps worse in flat timing at a chip's top than in a block alone, so time hold
-at the top flat, with the block's netlist and SPEF, rather than from the
-timing models alone.
+Port timing
+-----------
+
+The block was closed to the budgets below, counted from the mean clock
+arrival, with a BUFx2 driving each input and 4 fF on each output. The window
+is the worst slack left at the pins, setup at SS and hold at FF, so a top
+may use up to that much more than the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input or output delay
+   * - ``in_*``
+     - ``clk``
+     - 380 ps
+   * - ``out_*``
+     - ``clk``
+     - 420 ps
+   * - ``reg_*``
+     - ``ctl_clk``
+     - 5 ns
+   * - ``scan_in``, ``scan_out`` 0 to 7
+     - ``clk``
+     - 380 and 420 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ctl_clk``
+     - 5 ns
+
+r08 met every budget at every corner. ``make timing-routed`` reports the
+worst setup slack at SS and hold slack at FF of each interface
+(``scripts/port_windows.tcl``), but it has not yet run on a final layout.
+
+Every signal port has a buffer just inside the block, so the load that a port
+presents and the drive that it gives do not depend on the logic behind it.
 
 Power
 -----
 
-VDD and VSS are the block's M9 straps. The block's static IR drop was computed
-with each rail fed only at the north and south ends of those straps (1.62%,
-11.3 mV, at 85.8 mW of workload power at TT), so the chip grid must join them
-there. The drop of the chip grid adds to it, and the two must stay within the
-chip's 3% together.
+VDD and VSS are the block's M9 straps, 5.6 um apart. Join them to the chip
+grid at their north and south ends, where the block's static IR drop was
+computed: 1.62% (11.3 mV) at 85.8 mW of workload power at TT. The drop of the chip
+grid adds to the block's own, so the chip grid may drop at most
+1.38% (9.7 mV) from the bumps to those strap ends to keep the sum within the
+3% of the specification. The SRAMs' power is an estimate (3.0 mW for each
+histogram RAM and 2.0 mW for each history RAM), because their views carry no
+power figures.
+
+Resets
+------
+
+Each clock domain has an asynchronous active-low reset, ``rst_n`` for ``clk``
+and ``ctl_rst_n`` for ``ctl_clk``. Each enters a two-flop synchronizer and then
+acts synchronously, so assertion and release take effect two ``clk`` or
+``ctl_clk`` edges after the pin changes (three within the synchronizer's setup
+window), and the clock must run during reset. All registers reset to 0, and
+you must program the block again after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - First access
+     - Outcome
+   * - sample after ``rst_n`` rises
+     - The SRAMs are cleared in a sweep of 256 cycles. Samples captured at
+       edge R + 256 or later are accepted and earlier ones dropped, where R
+       is the last edge at which the synchronized reset is seen.
+   * - register request after ``rst_n`` rises
+     - Held until the sweep ends, then made and acknowledged normally.
+   * - register request after ``ctl_rst_n`` rises
+     - Captured when the control domain leaves reset, then made and
+       acknowledged normally. A request still held when the reset ends is a
+       new request.
+   * - sample after ``ctl_rst_n`` rises
+     - Accepted as usual, because the lanes are not reset by the control
+       reset.
+
+A control reset cancels a register access that has not been acknowledged,
+such as a histogram read waiting for its port. The interface document gives
+the outcome of each access that meets a reset.
 
 Test
 ----
 
 ``test_mode`` and ``scan_en`` enter at the south edge with the nine scan
-chains (``scan_in`` and ``scan_out`` bits 0 to 8). Chains 0 to 7 are on
-``clk`` and chain 8 on ``ctl_clk``. The SDFH scan flops have only an inverting
-output, so chains 0 to 6 invert the pattern and chains 7 and 8 do not
-(``scripts/scan_shift.sh`` on the final netlist). In ``test_mode`` both reset
-synchronizers are bypassed and the SRAM enables are held off.
+chains (``scan_in`` and ``scan_out`` bits 0 to 8). In ``test_mode`` both reset
+synchronizers are bypassed and the SRAM enables are held off. The SDFH scan
+flops have only an inverting output, so a chain with an odd count of
+inversions returns the pattern inverted (``scripts/scan_shift.sh`` on the
+final netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Output
+   * - 0 to 6
+     - ``clk``
+     - 1,417
+     - inverted
+   * - 7
+     - ``clk``
+     - 1,416
+     - true
+   * - 8
+     - ``ctl_clk``
+     - 132
+     - true
+
+Shift runs at 100 MHz in the ``shift`` mode, with 5 ns budgets on every scan
+port.
+
+SRAM views
+----------
+
+The eight SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have only a
+typical timing view. The block's constraints derate their cell delays by 10%
+at every corner in place of the missing slow and fast views. Every figure that
+rests on those views is an estimate: the slack of paths into and out of the
+SRAMs (the worst hold endpoint in r08 is an SRAM write enable), the SRAMs' share of
+power and IR drop, and the hold requirement of 50 ps at each SRAM input.
+
+Known limits
+------------
+
+* Hold at FF is +1.7 ps in r08, at the write enable of lane 0's histogram
+  RAM, below the +6 ps that the block is to keep for integration. The ECO
+  that repairs it has not yet produced a routed layout.
+* Hold at the block's pins reads optimistic from the timing models (see
+  Models against the layout). Time hold at the top flat, with ``bcid.v`` and
+  the SPEF, or leave that margin.
+* Every figure that rests on the SRAMs' typical views is an estimate.
+* The models cover the ``func`` mode only.

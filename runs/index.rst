@@ -91,3 +91,13 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 0 / 0
      - 73,693, 10,613
+   * - r09 (``r09_hold_eco.rst``)
+     - 4
+     - detailed route (same as r08), ECO hold repair, reroute stopped in its
+       third pass with the session
+     - +12.2 (ECO, before reroute)
+     - 0
+     - +8.2 (ECO, before reroute)
+     - 0
+     - 0 / not run; ECO passes 2,491, 1,858
+     - 73,699 with 6 hold buffers

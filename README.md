@@ -70,15 +70,28 @@ commit message.
 
 ## Open items
 
-- Hold at FF is +1.7 ps in the block alone. On this kit hold read 4 to 6 ps
-  worse in flat timing at a chip's top than in a block alone, so the margin
-  does not yet cover integration.
-- The ECO (`flow/eco.tcl`) first tries Vt swaps, which keep the routed wires,
-  and that path closed r08 with one swap. Its other path, placed repair with
-  a reroute, stopped on this database with DRT-1231 and has not yet been seen
-  to converge.
+- Hold at FF is +1.7 ps in r08, at the write enable of lane 0's histogram
+  RAM, and the block is to keep +6 ps for integration. The cause is known
+  (r09): the global-route estimate at FF overstates the load of short nets,
+  so this two-cell path into the SRAM's 50 ps hold requirement read 15 ps
+  better at global route than after routing. The ECO now repairs hold on the
+  routed database to +8 ps (6 hold buffers, +8.2 ps hold and +12.2 ps setup
+  before rerouting), but its reroute had not finished in r09: the router's
+  first pass rerouted the whole block (2,491 markers), and each pass takes 33
+  to 38 minutes on the current machine. No layout with the repair has been
+  signed off yet.
+- The ECO's reroute path has not yet been seen to converge on this database
+  (r07 and r08: DRT-1231; r09: stopped with the session in its third pass,
+  at 1,858 markers after the second, see the record).
+- The views check (`make views-check`) has run only on a placed stand-in of
+  the block, where it passed within its 8 ps bound and failed on both faulty
+  models. It has not yet run on the routed views, so the hold difference
+  between the timing models and flat timing is not yet measured on the final
+  layout.
 - The size estimate of 50,000 placed cells was low by about 40% at four lanes
   (doc/design_review.rst, L1).
+- The mutant proof starts from zeros, at four lanes; power-up without a reset
+  is reasoned, not proved.
 
 ## What you need
 
@@ -92,11 +105,11 @@ into this repository.
 ## Use
 
 The test command is `make ci`. It runs the reference model's tests, the
-four-state reset simulation, the bench with coverage and mutants, the flow
-through placement (which stops on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an open supply pin), the floorplan and
-scan check with its failing case, and `signoff run --early` on the placed
-database.
+four-state reset simulation, the bench with coverage and mutants, the proof of
+the surviving mutant and its failing copy, the flow through placement (which
+stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an open supply pin), the floorplan and scan check with its
+failing case, and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
@@ -104,9 +117,10 @@ database.
 | `make route` | clock tree, global route and detailed route |
 | `make final` | fill, final database, netlist, parasitics and GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | every check of `signoff run signoff/bcid.toml`, then the project's own checks of the final layout: four-state reset simulation, scan shift, floorplan, utilization, SLVT and pins, clock report, and clock tree limits. The four-state simulation and the clock tree check run their failing cases there too; the floorplan check has its own in `make check`, and the scan shift in `scripts/scan_shift.sh --broken` |
+| `make signoff` | every check of `signoff run signoff/bcid.toml`, then the project's own checks of the final layout: four-state reset simulation, scan shift, floorplan, utilization, SLVT and pins, clock report, clock tree limits, the views check and the routed timing report. The four-state simulation, the clock tree check and the views check run their failing cases there too; the floorplan check has its own in `make check`, and the scan shift in `scripts/scan_shift.sh --broken`. `SIGNOFF_FLAGS` passes `--release` or `--record` to the command |
 | `make timing` | SS timing and the read-port report of the latest database |
-| `make timing-routed` | the same on the final database with its extracted parasitics |
+| `make timing-routed` | the same on the final database with its extracted parasitics, and the worst setup and hold slack of each port interface |
+| `make views-check` | the timing models against flat timing of the final netlist and SPEF in a register ring, and the abstract's pins against the layout, then the same check on two faulty models, where it must fail |
 | `make bench`, `make function` | the bench alone, or with coverage and mutants |
 | `make mutant-proof` | the formal proof that the one mutant the bench leaves alive changes no output, and the same proof failing on a copy with a stuck enable |
 
