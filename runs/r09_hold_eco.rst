@@ -109,10 +109,22 @@ minutes at 12 threads, about as long as a pass of the full route::
    [INFO DRT-0199]   Number of violations = 2491.     (0th pass, 38 min)
    [INFO DRT-0199]   Number of violations = 1858.     (1st pass, 33 min)
 
-The full route of the same block fell from 2,338 to 70 markers in its fourth
-pass, so the ECO may still converge, but it was stopped with the session in
-its third pass, with no DRT-1231 so far. Counting r08's first ECO version,
-which stopped on DRT-1231, this is the second attempt at the reroute path.
+Ten minutes into the third pass the router reported the same pin as in
+r08's first ECO version, and went on routing::
+
+   [ERROR DRT-1231] Pin u_core_regs.lane_rdata_q\[3\]_reg/SE does not have access point
+       Completing 40% with 1848 violations.
+
+That flop sits at (91.7, 51.8) um, far from every cell that the repair added
+or moved (the nearest, at the scan input of ``minimum_target_q``, is at
+(136.4, 67.5) um), and its scan-enable net (``net606``, 17 pins) was not
+touched. The pin loses its access only when the router works around the
+existing wires, as the full route from global guides found one. This is the
+case that the ECO's retry is for: when the attempt ends, the driver adds that
+pin's net to the nets whose wires are destroyed and repeats the repair. The
+session ended before the attempt did, so the retry has not run. Counting
+r08's first ECO version, which met the same pin, this is the second attempt
+at the reroute path.
 
 What limits setup
 -----------------

@@ -81,8 +81,10 @@ commit message.
   to 38 minutes on the current machine. No layout with the repair has been
   signed off yet.
 - The ECO's reroute path has not yet been seen to converge on this database
-  (r07 and r08: DRT-1231; r09: stopped with the session in its third pass,
-  at 1,858 markers after the second, see the record).
+  In r08 and r09 it met DRT-1231 on the same untouched pin,
+  `u_core_regs.lane_rdata_q[3]_reg/SE`, far from every repair. The ECO now
+  retries with that pin's net rerouted too, but r09 ended before the retry
+  ran (see the record).
 - The views check (`make views-check`) has run only on a placed stand-in of
   the block, where it passed within its 8 ps bound and failed on both faulty
   models. It has not yet run on the routed views, so the hold difference
