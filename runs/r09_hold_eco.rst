@@ -118,8 +118,9 @@ r08's first ECO version, and went on routing::
 That flop sits at (91.7, 51.8) um, far from every cell that the repair added
 or moved (the nearest, at the scan input of ``minimum_target_q``, is at
 (136.4, 67.5) um), and its scan-enable net (``net606``, 17 pins) was not
-touched. The pin loses its access only when the router works around the
-existing wires, as the full route from global guides found one. This is the
+touched. The full route from global guides found an access point for
+it, so the existing wires around it are the likely cause, though that was not
+confirmed. This is the
 case that the ECO's retry is for: when the attempt ends, the driver adds that
 pin's net to the nets whose wires are destroyed and repeats the repair. The
 session ended before the attempt did, so the retry has not run. Counting
