@@ -19,36 +19,50 @@ set ::env(ECO_EXTRA_PINS) $extra_file
 close [open $extra_file w]
 
 # Repair and reroute, adding the pins that lose access
-# The router can stop with DRT-1231 on a pin whose net was not touched, once a neighbor moves in beside it. That pin's
-# wires are then destroyed too, and the repair, which is repeatable, runs again from the routed database.
+# The router can report DRT-1231 on a pin whose net was not touched, once the wires around it are in place. It then
+# goes on routing for an hour without that pin, so the attempt is stopped at the message, the pin's net is added to
+# the nets whose wires are destroyed, and the repair, which is repeatable, runs again from the routed database.
 set attempts 4
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   set log $build_dir/reports/eco_attempt_$attempt.log
   puts "eco: attempt $attempt, log $log"
-  set failed [catch {
-    exec openroad -no_init -threads $threads -exit flow/eco_repair.tcl |& tee $log >@ stdout
-  }]
-  if {!$failed} {
+
+  # Run the attempt and watch its messages
+  set channel [open "|openroad -no_init -threads $threads -exit flow/eco_repair.tcl 2>@1" r]
+  set log_file [open $log w]
+  set pins {}
+  while {[gets $channel line] >= 0} {
+    puts $line
+    puts $log_file $line
+    if {[regexp {DRT-1231} $line]} {
+      foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $line] {
+        lappend pins [string trimright $token ".,:;"]
+      }
+      puts "eco: stopping attempt $attempt at DRT-1231"
+      catch {exec kill {*}[pid $channel]}
+      break
+    }
+  }
+  close $log_file
+  set failed [catch {close $channel}]
+  if {!$failed && ![llength $pins]} {
     puts "eco: done in [expr {[clock seconds] - $start}] s after $attempt attempts"
     exit 0
   }
 
-  # Find the pins that lost access
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set pins {}
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
-    foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $line] {
-      lappend pins [string trimright $token ".,:;"]
-    }
-  }
+  # Add the pins that lost access
   if {![llength $pins]} {
     error "eco: attempt $attempt failed without DRT-1231, see $log"
   }
+  set file [open $extra_file]
+  set known [split [string trim [read $file]] "\n"]
+  close $file
   set file [open $extra_file a]
   foreach pin [lsort -unique $pins] {
+    if {$pin in $known} {
+      error "eco: pin $pin lost access again with its net rerouted, see $log"
+    }
     puts "eco: pin $pin lost access, its net will be rerouted"
     puts $file $pin
   }

@@ -218,7 +218,7 @@ set file [open $::env(ECO_EXTRA_PINS)]
 set extra_pins [split [string trim [read $file]] "\n"]
 close $file
 foreach pin $extra_pins {
-  set iterm [$block findITerm [string map {\\ ""} $pin]]
+  set iterm [$block findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco: no net on pin $pin"
   }
