@@ -123,7 +123,10 @@ it, so the existing wires around it are the likely cause, though that was not
 confirmed. This is the
 case that the ECO's retry is for: when the attempt ends, the driver adds that
 pin's net to the nets whose wires are destroyed and repeats the repair. The
-session ended before the attempt did, so the retry has not run. Counting
+attempt was stopped at 16:24, its DRT-1231 already known, and the retry has
+not run. Since the router went on for what would have been another hour, the
+driver now stops an attempt at the first DRT-1231 and starts the next one at
+once (tried on a stand-in repair script only). Counting
 r08's first ECO version, which met the same pin, this is the second attempt
 at the reroute path.
 
