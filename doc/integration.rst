@@ -87,10 +87,10 @@ outputs 15 to 50 ps late at SS on a placed copy of the block and failed the
 check.
 
 With the block's derates, hold at the block's pins read better from the
-models than in flat timing by the following amounts, worst over the inputs
-and over the outputs. These figures come from a placed copy of the block
-with global-route parasitics, not from the final layout, on which the check
-has not yet run. Leave that much hold
+models than in flat timing by the following amounts, worst input against
+worst input and worst output against worst output, on the r08 layout (rebuilt
+in run r09 from its route database with r08's one-swap ECO, and checked with
+``scripts/views_check.sh``). Single pins differ by up to 13.9 ps at FF. Leave that much hold
 margin at the pins when you time the top with the models, or time hold at the
 top flat.
 
@@ -102,13 +102,13 @@ top flat.
      - TT
      - FF
    * - inputs
-     - +22.3 ps
-     - +18.7 ps
-     - +15.6 ps
+     - +16.8 ps
+     - +12.8 ps
+     - +11.0 ps
    * - outputs
-     - +15.5 ps
-     - +11.4 ps
-     - +9.0 ps
+     - +11.3 ps
+     - +8.0 ps
+     - +5.6 ps
 
 The resets are not compared, because they are asynchronous and bounded in the
 block by ``set_max_delay``, which the model writes as a setup value only.
@@ -171,9 +171,52 @@ may use up to that much more than the budget.
      - ``ctl_clk``
      - 5 ns
 
-r08 met every budget at every corner. ``make timing-routed`` reports the
-worst setup slack at SS and hold slack at FF of each interface
-(``scripts/port_windows.tcl``), but it has not yet run on a final layout.
+The windows left on the r08 layout (``scripts/port_windows.tcl``, part of
+``make timing-routed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Setup at SS
+     - Hold at FF
+   * - ``in_*``
+     - 72
+     - +276.1 ps
+     - +8.5 ps
+   * - ``out_*``
+     - 92
+     - +307.7 ps
+     - +41.2 ps
+   * - ``reg_*`` inputs
+     - 50
+     - +4818.2 ps
+     - +11.6 ps
+   * - ``reg_*`` outputs
+     - 33
+     - +4753.8 ps
+     - +52.0 ps
+   * - ``scan_in`` 0 to 7
+     - 8
+     - +278.6 ps
+     - +8.9 ps
+   * - ``scan_out`` 0 to 7
+     - 8
+     - +231.9 ps
+     - +52.9 ps
+   * - ``scan_in[8]``
+     - 1
+     - +4807.0 ps
+     - +26.3 ps
+   * - ``scan_out[8]``
+     - 1
+     - +4728.4 ps
+     - +95.1 ps
+
+Hold at the inputs counts from a minimum input delay of 0 at the mean clock
+arrival, so the top must not change an input more than 8.5 ps before that
+arrival.
 
 Every signal port has a buffer just inside the block, so the load that a port
 presents and the drive that it gives do not depend on the logic behind it.
@@ -273,8 +316,8 @@ Known limits
 * Hold at FF is +1.7 ps in r08, at the write enable of lane 0's histogram
   RAM, below the +6 ps that the block is to keep for integration. The ECO
   that repairs it has not yet produced a routed layout.
-* Hold at the block's pins reads optimistic from the timing models (see
-  Models against the layout). Time hold at the top flat, with ``bcid.v`` and
-  the SPEF, or leave that margin.
+* Hold at the block's pins reads up to 16.8 ps optimistic from the timing
+  models with derates (see Models against the layout). Time hold at the top
+  flat, with ``bcid.v`` and the SPEF, or leave that margin.
 * Every figure that rests on the SRAMs' typical views is an estimate.
 * The models cover the ``func`` mode only.

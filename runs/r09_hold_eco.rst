@@ -164,10 +164,67 @@ file's read-data mux. Its path runs from ``cfg_addr[0]`` through a decode
 whose AND2x2 drives 22 fF at a 176 ps slew into an INVx1 (``_103394_``, 100 ps),
 then seven mux levels. The weak decode stage is where the Vt swap acts.
 
-Lane 2's coefficient read was the binding read port on the routed r08
-block (+34.9 ps, 96.6 ps of wire in 731 ps). The routed read-port report
-could not be made for r09, since it needs the final database, so its limit
-is not recorded again here.
+On the r08 layout (rebuilt below) lane 2's coefficient read is the binding
+read port, +34.9 ps at SS with 731.3 ps of cell and 96.6 ps of wire delay
+(``make timing-routed``)::
+
+   coef_index[12]_reg/CLK                376.9   launch clock
+   coef_index[12]_reg/QN  (6 loads)      540.0
+   _075478_ INVx1                        634.9
+   _087406_ NOR2x1        (7 loads)      746.4
+   _087407_ AND3x1                       800.2
+   place3988 BUFx10       (46 loads)     840.2
+   place3987 BUFx6f       (15 loads)     952.8
+   _088019_ AO32x1 .. _088038_ OR5x1    1165.6   word mux, four levels
+   place3218 BUFx6f                     1194.1
+   g_lane[2].u_lane.coef_q[9]_reg/D     1204.7   data arrival
+   capture clock                        1265.9   (reconvergence +30.9)
+   slack                                 +34.9
+
+Three things limit it: the launching index register is clocked 52 ps after
+the capturing flop (21 ps after reconvergence pessimism), the word select is
+decoded once and buffered to about 60 mux inputs, and the mux output crosses from
+the register file in the middle band to lane 2 through a BUFx6f. None of these
+has been changed.
+
+Views on the r08 layout
+-----------------------
+
+After the ECO attempt was stopped, r08's ECO (one Vt swap, from commit
+0ca5770) was run on r09's route database in a folder of its own, followed by
+the final stage, the views at SS, TT and FF (with the outputs unloaded) and
+``scripts/views_check.sh``. That layout is r08's. The check passed::
+
+   views_pins: PASS, 273 pins match the layout by name, direction, edge and layer
+   views_compare: PASS at SS, every bounded difference within 8.0 ps
+   views_compare: PASS at TT, every bounded difference within 8.0 ps
+   views_compare: PASS at FF, every bounded difference within 8.0 ps
+
+.. list-table:: Hold, model minus flat, with derates (worst against worst)
+   :header-rows: 1
+
+   * - Pins
+     - SS
+     - TT
+     - FF
+   * - inputs
+     - +16.8 ps
+     - +12.8 ps
+     - +11.0 ps
+   * - outputs
+     - +11.3 ps
+     - +8.0 ps
+     - +5.6 ps
+
+The two faulty models of ``tests/cases/views_faults.tcl``, written from the
+same layout, failed as they must::
+
+   views_compare: FAIL, 9 differences at SS over the bound or unmatched
+   views_compare: FAIL, 3 differences at FF over the bound or unmatched
+
+The port windows of the same layout (``scripts/port_windows.tcl``) are in
+the integration notes. The smallest is hold at the ``in_*`` inputs at FF,
++8.5 ps. No sign-off run was made on this copy, which is r08's layout.
 
 Not done or still open
 ----------------------
@@ -178,6 +235,7 @@ Not done or still open
   off the result. A repair before detailed routing (hold buffers at the SRAM
   inputs at global route, where the estimate reads those paths 15 ps
   optimistic) would avoid a second route and is the alternative.
-- The views check ran only on a placed stand-in, not on routed views.
+- The views check has run on r08's layout, not yet on one with the hold
+  repair.
 - The clock-gate enable and the register file read were analysed at global
   route only.

@@ -85,11 +85,10 @@ commit message.
   `u_core_regs.lane_rdata_q[3]_reg/SE`, far from every repair. The ECO now
   retries with that pin's net rerouted too, but r09 ended before the retry
   ran (see the record).
-- The views check (`make views-check`) has run only on a placed stand-in of
-  the block, where it passed within its 8 ps bound and failed on both faulty
-  models. It has not yet run on the routed views, so the hold difference
-  between the timing models and flat timing is not yet measured on the final
-  layout.
+- The views check (`make views-check`) passed on the r08 layout, rebuilt in
+  r09 (every bounded difference within 8 ps at SS, TT and FF, 273 LEF pins
+  matching), and hold read up to 16.8 ps optimistic from the models with
+  derates. It has not yet run on a layout with the hold repair.
 - The size estimate of 50,000 placed cells was low by about 40% at four lanes
   (doc/design_review.rst, L1).
 - The mutant proof starts from zeros, at four lanes; power-up without a reset
