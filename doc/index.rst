@@ -10,4 +10,5 @@ calorimeter trigger filter chip, hardened as one flat ASAP7 macro at 941 ps.
    specification
    interface
    integration
+   read_ports
    design_review
