@@ -32,7 +32,12 @@ verdict, and ended with **SIGNOFF PASS** (28 checks) on the same figures
 | Target | Specification | Measured (r08) | Met |
 |---|---|---|---|
 | Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +12.2 ps (TT +218.0, FF +316.4) | yes |
-| Hold at SS, TT and FF | 8 ps uncertainty | +17.2 / +12.0 / +1.7 ps | yes |
+| Hold at SS, TT and FF, `func` mode | 8 ps uncertainty | +17.2 / +12.0 / +1.7 ps | yes |
+| Hold at FF, `shift` mode | 8 ps uncertainty | +7.0 ps | yes |
+| Hold margin kept for integration | at least +6 ps at FF in both modes | +1.7 ps (`func`), repair not yet routed (r09) | no |
+| `in_*` budget, worst setup at SS / hold at FF | 380 ps from the mean clock arrival | +276.1 / +8.5 ps (r08 layout, r09) | yes |
+| `out_*` budget | 420 ps | +307.7 / +41.2 ps (r08 layout, r09) | yes |
+| `reg_*` budget | 5 ns on `ctl_clk` | inputs +4818.2 / +11.6 ps, outputs +4753.8 / +52.0 ps (r08 layout, r09) | yes |
 | Slew, capacitance | Liberty and SDC limits | no pin over | yes |
 | Buffer at every port | sign-off rule | every port | yes |
 | Utilization | 56% | 55.92% | yes |
@@ -40,9 +45,9 @@ verdict, and ended with **SIGNOFF PASS** (28 checks) on the same figures
 | Static IR drop per rail | at most 3%, fed at the M9 strap ends | 1.62% (11.3 mV at 85.8 mW) | yes |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | yes |
 | DRC, LVS, routing | no marker | 0, pass, 0 router markers | yes |
-| Outline | 3:2, wider than tall | 202.500 x 135.000 um | yes |
+| Die area and outline | at most 27,337.5 um2, 3:2, wider than tall | 27,337.5 um2, 202.500 x 135.000 um | yes |
 | Clock trees | insertion at most half the period, spread at most 15% | clk 304.6 to 366.0 ps at SS, spread 61.4 ps | yes |
-| Read ports closed | every group | every group positive on the routed block, worst +34.9 ps | yes |
+| Read ports closed | every group at SS, 5% OCV, extracted | every group, worst lane 2 coefficient read +34.9 ps ([doc/read_ports.rst](doc/read_ports.rst)) | yes |
 | Lane throughput | 1000 per mille | 1000 | yes |
 | Result latency | at most 9 cycles | 8 | yes |
 | Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 73,693 placed with taps | estimate low |
@@ -50,6 +55,8 @@ verdict, and ended with **SIGNOFF PASS** (28 checks) on the same figures
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | yes |
 | Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | yes |
 | Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | yes |
+| Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail (r08 layout, r09) | yes |
+| Surviving mutant | killed or proved equivalent | proved equivalent (`make mutant-proof`) | yes |
 
 The design is flat, so the sign-off run's timing is already flat timing.
 
