@@ -83,11 +83,11 @@ commit message.
   so this two-cell path into the SRAM's 50 ps hold requirement read 15 ps
   better at global route than after routing. The ECO now repairs hold on the
   routed database to +8 ps (6 hold buffers, +8.2 ps hold and +12.2 ps setup
-  before rerouting), but its reroute had not finished in r09: the router's
-  first pass rerouted the whole block (2,491 markers), and each pass takes 33
+  before rerouting), but its reroute did not finish in r09: the router's
+  first pass rerouted the whole block (2,491 markers), and each pass took 33
   to 38 minutes on the current machine. No layout with the repair has been
-  signed off yet.
-- The ECO's reroute path has not yet been seen to converge on this database
+  signed off yet, and there is no release.
+- The ECO's reroute path has not yet been seen to converge on this database.
   In r08 and r09 it met DRT-1231 on the same untouched pin,
   `u_core_regs.lane_rdata_q[3]_reg/SE`, far from every repair. The ECO now
   retries with that pin's net rerouted too, but r09 ended before the retry
