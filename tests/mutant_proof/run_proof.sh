@@ -16,9 +16,17 @@ prove() {
     status=$(cut -d ' ' -f 1 "$job/status" 2>/dev/null || echo ERROR)
 }
 
+# Write the mutant beside copies of the design and the proof files
+proof=$work/proof
+mkdir -p "$proof/rtl" "$proof/tests/mutant_proof"
+cp rtl/bcid_sync.v rtl/bcid_regport.v rtl/bcid_core_regs.v "$proof/rtl/"
+cp tests/mutant_proof/bcid_regs_pair.v tests/mutant_proof/bcid_regs_miter.sv tests/mutant_proof/core_regs_mutant.sby \
+    "$proof/tests/mutant_proof/"
+python3 tests/mutant_proof/make_mutant.py rtl/bcid_core_regs.v "$proof/tests/mutant_proof/bcid_core_regs_mutant.v"
+
 # Prove the mutant equivalent to the design
-echo "mutant-proof: proving tests/mutant_proof/bcid_core_regs_mutant.v against rtl/bcid_core_regs.v"
-prove tests/mutant_proof/core_regs_mutant.sby "$work/equivalent"
+echo "mutant-proof: proving the mutant of rtl/bcid_core_regs.v equivalent to it"
+prove "$proof/tests/mutant_proof/core_regs_mutant.sby" "$work/equivalent"
 if [ "$status" != PASS ]; then
     echo "mutant-proof: FAIL, the proof ended with $status"
     exit 1
@@ -27,11 +35,9 @@ echo "mutant-proof: from a zero start, no input sequence makes any output of the
 
 # Stick the minimum target enable at 0 in a copy and expect the proof to find it
 echo "mutant-proof: proving a copy whose minimum target is never loaded"
-mkdir -p "$work/stuck/rtl" "$work/stuck/tests/mutant_proof"
-cp rtl/bcid_sync.v rtl/bcid_regport.v rtl/bcid_core_regs.v "$work/stuck/rtl/"
-cp tests/mutant_proof/*.v tests/mutant_proof/*.sv tests/mutant_proof/*.sby "$work/stuck/tests/mutant_proof/"
+cp -r "$proof" "$work/stuck"
 sed -i "s/^    if (~access_valid) begin$/    if (1'b0) begin/" "$work/stuck/tests/mutant_proof/bcid_core_regs_mutant.v"
-if cmp -s tests/mutant_proof/bcid_core_regs_mutant.v "$work/stuck/tests/mutant_proof/bcid_core_regs_mutant.v"; then
+if cmp -s "$proof/tests/mutant_proof/bcid_core_regs_mutant.v" "$work/stuck/tests/mutant_proof/bcid_core_regs_mutant.v"; then
     echo "mutant-proof: FAIL, the inverted enable was not found in the mutant copy"
     exit 1
 fi
