@@ -38,7 +38,7 @@ $(eval $(call stage_key,place,flow/place.tcl flow/scan_stitch.tcl flow/report_ti
 $(eval $(call stage_key,cts,flow/cts.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,place))
 $(eval $(call stage_key,groute,flow/groute.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,cts))
 $(eval $(call stage_key,route,flow/droute.tcl flow/platform.tcl,groute))
-$(eval $(call stage_key,eco,flow/eco.tcl flow/eco_repair.tcl flow/eco_swap.tcl flow/extract.tcl flow/platform.tcl constraints/bcid_func.sdc,route))
+$(eval $(call stage_key,eco,flow/eco.tcl flow/eco_known_pins.txt flow/eco_repair.tcl flow/eco_swap.tcl flow/extract.tcl flow/platform.tcl constraints/bcid_func.sdc,route))
 $(eval $(call stage_key,final,flow/final.tcl flow/stream_gds.py scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,eco))
 
 # Synthesize

@@ -13,10 +13,22 @@ set ::env(DATABASE) $build_dir/8_route.odb
 set ::env(SPEF) $build_dir/8_route.spef
 exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 
-# Start with no extra nets to reroute
+# Start with the pins that lost access in earlier layouts
+# flow/eco_known_pins.txt lists, one a line, the pins on which an ECO reroute of this layout stopped with DRT-1231,
+# so that their nets' wires are destroyed and rerouted from the first attempt on. Lines starting with # are notes.
 set extra_file $build_dir/reports/eco_extra_pins.txt
 set ::env(ECO_EXTRA_PINS) $extra_file
-close [open $extra_file w]
+set file [open [file join [file dirname [info script]] eco_known_pins.txt]]
+set known_lines [split [read $file] "\n"]
+close $file
+set file [open $extra_file w]
+foreach line $known_lines {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    puts $file $line
+  }
+}
+close $file
 
 # Repair and reroute, adding the pins that lose access
 # The router can report DRT-1231 on a pin whose net was not touched, once the wires around it are in place. It then
