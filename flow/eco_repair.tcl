@@ -225,15 +225,27 @@ foreach pin $extra_pins {
   dict set reroute [[$iterm getNet] getName] 1
 }
 
-# Destroy their wires
-# Every other net keeps its wires.
-dict for {name flag} $reroute {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Destroy the wires of every signal net once a cell changed
+# Rerouting only the listed nets kept the other wires, and the router then lost the access point of a pin on an
+# untouched net in its third pass (DRT-1231) in three attempts on this layout, each time on another pin
+# (u_core_regs.lane_rdata_q[3]_reg/SE twice, g_lane[0].u_lane.s1_state_high_2[1]_reg/SI once its net was
+# rerouted too). Its first pass worked through the whole block in either case, so the router routes every net
+# again from the kept guides, which the full route of the same placement has closed without a marker.
+puts "eco: [dict size $reroute] nets changed or beside a changed cell"
+if {[dict size $reroute] > 0} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  puts "eco: wires of $destroyed signal nets destroyed, guides kept"
 }
-puts "eco: [dict size $reroute] nets to reroute"
 
 # Write the routed database unchanged when nothing needs repair
 if {[dict size $reroute] == 0} {
