@@ -87,3 +87,13 @@ reason = "the state register only takes the five codes of the scan sequence, so 
 what = "unread_input"
 names = ["reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register of the map has bits 31:30 (the widest, a coefficient set, uses 29:0), so writes ignore them as the interface specification states"
+
+# hand-off views written by flow/views.tcl (make views) and committed under views/: the abstract and the timing
+# model of each corner must equal the ones rebuilt from the final database
+[[rebuilt]]
+committed = "views/bcid.lef"
+built = "$build/views/bcid.lef"
+
+[[rebuilt]]
+committed = "views/bcid_*.lib"
+built = "$build/views/bcid_*.lib"
