@@ -3,9 +3,12 @@ Integration
 
 The block is handed over as one flat ASAP7 macro, 202.500 x 135.000 um, with
 signals on M2 to M7 and its supply on M9 straps. ``make views`` writes every
-view into ``build/bcid/views`` from the final database. The figures here come
-from run r08 (``runs/r08_clean_signoff.rst``) at commit 7fb4d42 unless a
-section names another source.
+view into ``build/bcid/views`` from the final database, and the abstract and
+timing models are committed in ``views/``. The views and the figures here come
+from run r10 (``runs/r10_release.rst``, commit 1eae95c), the hold-repaired
+layout, unless a section names another source. r10 has not passed sign-off:
+16 pins of one net exceed the slew limit at FF by up to 3.7 ps (see Known
+limits). The last signed-off layout is r08 (``runs/r08_clean_signoff.rst``).
 
 Views
 -----
@@ -88,9 +91,9 @@ check.
 
 With the block's derates, hold at the block's pins read better from the
 models than in flat timing by the following amounts, worst input against
-worst input and worst output against worst output, on the r08 layout (rebuilt
-in run r09 from its route database with r08's one-swap ECO, and checked with
-``scripts/views_check.sh``). Single pins differ by up to 13.9 ps at FF. Leave that much hold
+worst input and worst output against worst output, on the r10 layout
+(``make views-check`` in ``make final-checks``). Single pins differ by up to
+13.9 ps at FF. Leave that much hold
 margin at the pins when you time the top with the models, or time hold at the
 top flat.
 
@@ -102,13 +105,13 @@ top flat.
      - TT
      - FF
    * - inputs
-     - +16.8 ps
-     - +12.8 ps
-     - +11.0 ps
+     - +19.9 ps
+     - +14.9 ps
+     - +12.1 ps
    * - outputs
-     - +11.3 ps
-     - +8.0 ps
-     - +5.6 ps
+     - +12.5 ps
+     - +8.7 ps
+     - +6.5 ps
 
 The resets are not compared, because they are asynchronous and bounded in the
 block by ``set_max_delay``, which the model writes as a setup value only.
@@ -130,7 +133,7 @@ late at each register's active edge:
      - TT
      - FF
    * - ``clk`` (west pin)
-     - 341 ps
+     - 342 ps
      - 257 ps
      - 209 ps
    * - ``ctl_clk`` (north pin)
@@ -138,8 +141,8 @@ late at each register's active edge:
      - 83 ps
      - 67 ps
 
-At SS the ``clk`` registers lie between 304.6 and 366.0 ps, and
-the port registers within 37 ps of the mean.
+At SS the ``clk`` registers lie between 305.5 and 365.9 ps (r10; r08 304.6
+to 366.0 ps), and the port registers within 37 ps of the mean.
 
 Port timing
 -----------
@@ -171,7 +174,7 @@ may use up to that much more than the budget.
      - ``ctl_clk``
      - 5 ns
 
-The windows left on the r08 layout (``scripts/port_windows.tcl``, part of
+The windows left on the r10 layout (``scripts/port_windows.tcl``, part of
 ``make timing-routed``):
 
 .. list-table::
@@ -183,39 +186,39 @@ The windows left on the r08 layout (``scripts/port_windows.tcl``, part of
      - Hold at FF
    * - ``in_*``
      - 72
-     - +276.1 ps
-     - +8.5 ps
+     - +276.5 ps
+     - +9.1 ps
    * - ``out_*``
      - 92
-     - +307.7 ps
-     - +41.2 ps
+     - +308.0 ps
+     - +40.7 ps
    * - ``reg_*`` inputs
      - 50
-     - +4818.2 ps
-     - +11.6 ps
+     - +4818.7 ps
+     - +11.1 ps
    * - ``reg_*`` outputs
      - 33
-     - +4753.8 ps
+     - +4753.7 ps
      - +52.0 ps
    * - ``scan_in`` 0 to 7
      - 8
-     - +278.6 ps
-     - +8.9 ps
+     - +277.1 ps
+     - +9.2 ps
    * - ``scan_out`` 0 to 7
      - 8
-     - +231.9 ps
-     - +52.9 ps
+     - +232.2 ps
+     - +52.6 ps
    * - ``scan_in[8]``
      - 1
-     - +4807.0 ps
-     - +26.3 ps
+     - +4808.1 ps
+     - +25.7 ps
    * - ``scan_out[8]``
      - 1
-     - +4728.4 ps
-     - +95.1 ps
+     - +4728.9 ps
+     - +94.7 ps
 
 Hold at the inputs counts from a minimum input delay of 0 at the mean clock
-arrival, so the top must not change an input more than 8.5 ps before that
+arrival, so the top must not change an input more than 9.1 ps before that
 arrival.
 
 Every signal port has a buffer just inside the block, so the load that a port
@@ -226,7 +229,7 @@ Power
 
 VDD and VSS are the block's M9 straps, 5.6 um apart. Join them to the chip
 grid at their north and south ends, where the block's static IR drop was
-computed: 1.62% (11.3 mV) at 85.8 mW of workload power at TT. The drop of the chip
+computed: 1.62% (11.3 mV) at 85.8 mW of workload power at TT (r08 and r10 alike). The drop of the chip
 grid adds to the block's own, so the chip grid may drop at most
 1.38% (9.7 mV) from the bumps to those strap ends to keep the sum within the
 3% of the specification. The SRAMs' power is an estimate (3.0 mW for each
@@ -307,16 +310,22 @@ The eight SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have only a
 typical timing view. The block's constraints derate their cell delays by 10%
 at every corner in place of the missing slow and fast views. Every figure that
 rests on those views is an estimate: the slack of paths into and out of the
-SRAMs (the worst hold endpoint in r08 is an SRAM write enable), the SRAMs' share of
+SRAMs (the worst hold endpoint in r08 was an SRAM write enable), the SRAMs' share of
 power and IR drop, and the hold requirement of 50 ps at each SRAM input.
 
 Known limits
 ------------
 
-* Hold at FF is +1.7 ps in r08, at the write enable of lane 0's histogram
-  RAM, below the +6 ps that the block is to keep for integration. The ECO
-  that repairs it has not yet produced a routed layout.
-* Hold at the block's pins reads up to 16.8 ps optimistic from the timing
+* r10, the layout that the views describe, has not passed sign-off: at FF,
+  16 pins of ``net3884`` (a configuration decode bit with 63 loads) see up to
+  323.7 ps of slew against the 320 ps limit, made in the wire's resistance.
+  Its repair needs another whole-block reroute. Hold at FF in r10 is +8.1 ps
+  in both modes, above the +6 ps that the block keeps for integration; in
+  r08, the signed-off layout, it is +1.7 ps at the write enable of lane 0's
+  histogram RAM.
+* Any ECO on this block reroutes every signal wire (151 minutes on 12
+  threads); a reroute that keeps the unchanged wires has not converged.
+* Hold at the block's pins reads up to 19.9 ps optimistic from the timing
   models with derates (see Models against the layout). Time hold at the top
   flat, with ``bcid.v`` and the SPEF, or leave that margin.
 * Every figure that rests on the SRAMs' typical views is an estimate.

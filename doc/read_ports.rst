@@ -10,13 +10,16 @@ delay into cell and wire delay. A step between two pins of one cell counts as
 cell delay, and a step between cells as wire delay. ``make timing-routed``
 writes it to ``build/bcid/reports/timing_routed.txt``.
 
-The figures below are from the r08 layout, rebuilt in run r09 from its route
-database with r08's ECO and reported by ``flow/report_routed.tcl``, which has
-not changed since r08 (``runs/r09_hold_eco.rst``). They will be taken again on
-the layout with the hold repair, whose six hold buffers sit at SRAM pins and
-scan inputs, none at these endpoints.
+The figures below are from the r10 layout, the hold-repaired final database
+(``runs/r10_release.rst``, commit 1eae95c), reported by
+``flow/report_routed.tcl`` in ``make final-checks``. The table was written
+from that report by ``scripts/read_ports_table.py``, which fails when a group
+is missing, a line does not parse or a slack is negative. That layout has
+not passed sign-off (one net's slew at FF, see the record); its timing
+passed. The r08 layout, which did pass, gave the same picture, with lane 2's
+coefficient read at +34.9 ps.
 
-.. list-table:: Read ports at SS, r08 layout
+.. list-table:: Read ports at SS, r10 layout
    :header-rows: 1
 
    * - Lane
@@ -28,154 +31,156 @@ scan inputs, none at these endpoints.
    * - 0
      - bound step 1
      - 8
-     - +507.5
-     - 305.8
-     - 18.5
+     - +490.6
+     - 312.0
+     - 22.9
    * - 0
      - bound step 2
      - 8
-     - +501.0
-     - 327.7
-     - 19.8
+     - +500.3
+     - 328.1
+     - 19.6
    * - 0
      - bound step 3
      - 8
-     - +319.5
-     - 466.4
-     - 48.1
+     - +318.4
+     - 467.8
+     - 47.7
    * - 0
      - bound step 4
      - 8
-     - +379.8
-     - 430.7
-     - 26.2
+     - +379.4
+     - 429.8
+     - 27.9
    * - 0
      - bound step 5
      - 8
-     - +404.1
-     - 454.2
-     - 10.2
+     - +400.0
+     - 458.1
+     - 10.4
    * - 0
      - coefficient set
      - 30
-     - +121.3
-     - 679.6
-     - 65.1
+     - +106.1
+     - 685.5
+     - 74.7
    * - 1
      - bound step 1
      - 8
-     - +501.7
-     - 305.8
-     - 18.6
+     - +484.8
+     - 312.0
+     - 23.0
    * - 1
      - bound step 2
      - 8
      - +511.7
      - 329.6
-     - 15.0
+     - 14.2
    * - 1
      - bound step 3
      - 8
-     - +302.8
-     - 463.3
-     - 28.9
+     - +304.7
+     - 462.9
+     - 28.3
    * - 1
      - bound step 4
      - 8
-     - +373.4
-     - 440.6
-     - 26.2
+     - +365.7
+     - 443.8
+     - 29.1
    * - 1
      - bound step 5
      - 8
-     - +364.0
-     - 483.2
-     - 11.5
+     - +365.0
+     - 482.7
+     - 11.0
    * - 1
      - coefficient set
      - 30
-     - +114.3
-     - 721.8
-     - 24.4
+     - +109.5
+     - 726.3
+     - 24.5
    * - 2
      - bound step 1
      - 8
-     - +581.4
-     - 236.8
-     - 9.5
+     - +580.7
+     - 235.5
+     - 9.6
    * - 2
      - bound step 2
      - 8
-     - +483.7
-     - 350.0
-     - 10.5
+     - +486.8
+     - 346.8
+     - 10.4
    * - 2
      - bound step 3
      - 8
-     - +378.0
-     - 420.1
-     - 17.5
+     - +378.3
+     - 420.9
+     - 17.2
    * - 2
      - bound step 4
      - 8
-     - +400.8
-     - 435.0
-     - 14.4
+     - +404.2
+     - 435.7
+     - 12.1
    * - 2
      - bound step 5
      - 8
-     - +357.8
-     - 482.2
-     - 22.3
+     - +357.3
+     - 482.0
+     - 23.0
    * - 2
      - coefficient set
      - 30
-     - +34.9
-     - 731.3
-     - 96.6
+     - +36.8
+     - 733.3
+     - 92.4
    * - 3
      - bound step 1
      - 8
-     - +508.9
-     - 305.8
-     - 18.3
+     - +492.0
+     - 312.0
+     - 22.7
    * - 3
      - bound step 2
      - 8
-     - +505.1
-     - 344.1
-     - 19.2
+     - +507.0
+     - 330.1
+     - 15.5
    * - 3
      - bound step 3
      - 8
-     - +271.8
-     - 514.4
-     - 30.0
+     - +273.6
+     - 514.0
+     - 29.4
    * - 3
      - bound step 4
      - 8
-     - +370.5
-     - 446.9
+     - +370.9
+     - 446.3
      - 38.4
    * - 3
      - bound step 5
      - 8
-     - +382.3
-     - 440.6
-     - 19.0
+     - +381.3
+     - 439.9
+     - 20.8
    * - 3
      - coefficient set
      - 30
-     - +109.4
-     - 716.0
-     - 28.2
+     - +107.2
+     - 716.9
+     - 29.7
 
 Every group is closed. The coefficient reads are the tightest, between
-+34.9 and +121.3 ps, and the boundary reads have +271.8 ps or more.
++36.8 and +109.5 ps, and the boundary reads have +273.6 ps or more.
 
-Lane 2's coefficient read binds at +34.9 ps. Its worst path starts at the
+Lane 2's coefficient read binds at +36.8 ps, with 733.3 ps of cell and
+92.4 ps of wire delay. On the r08 layout its worst path started at the
 coefficient index register, which is clocked 52 ps after the capturing flop
-(21 ps after reconvergence pessimism), decodes the word select once and
-buffers it to about 60 mux inputs, and then carries the mux output from the
-register file in the middle band to lane 2 through a BUFx6f. Its 96.6 ps of
-wire is the most of any group. The run record gives the path.
+(21 ps after reconvergence pessimism), decoded the word select once and
+buffered it to about 60 mux inputs, and then carried the mux output from the
+register file in the middle band to lane 2 through a BUFx6f (run r09 gives
+the path). The r10 path was not read cell by cell; the placement of these
+cells is r08's, and its wire delay is the most of any group again.

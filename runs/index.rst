@@ -101,3 +101,13 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 0 / not run; ECO passes 2,491, 1,858
      - 73,699 with 6 hold buffers
+   * - r10 (``r10_release.rst``)
+     - 4
+     - ECO hold repair, whole-block reroute from kept guides, views, sign-off:
+       SIGNOFF FAIL (slew of one net at FF)
+     - +15.2
+     - 0
+     - +8.1
+     - 0
+     - 0 / 0; ECO passes 21,017 ... 0
+     - 73,699, 10,613
