@@ -139,6 +139,24 @@ wiring. The fix needs a placed repair of this net (its load split over two
 drivers, or slew repaired with a margin before the reroute) and another
 reroute of 151 minutes, which did not fit in the session.
 
+On r09's wires (``8_route.odb`` and the ECO's extraction ``8_route.spef``,
+timed at FF alone) the same far pins had 293.4 to 296.8 ps, 7% under the
+limit, and only two nets had input pins above 90% of it (288 ps): ``net3884``
+and ``net3368``, 29 pins in all, none over. On the r10 layout the same two
+nets have 40 pins above 288 ps and 16 over 320 ps. A slew repair with a 10%
+margin before the reroute would therefore reach both nets. It was tried in a
+session that stops before the reroute (``repair_design -slew_margin 10`` in
+place of the ECO's repair_design), and stopped at once::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'load_slew794/Y' and net 'net794' at grid (196935, 113715): found route to 1 pins, expected 12
+
+as r09's first ECO did, on an existing net whose incremental global route
+the resizer cannot read. The next step is to split the loads of nets above
+90% of the limit with ``insert_buffer -load_pins`` before the reroute (a
+buffer for the half of the loads farthest from the driver), which leaves
+repair_design out, and to judge slew on the rerouted wires before the final
+stage.
+
 .. list-table::
    :header-rows: 1
 
@@ -209,6 +227,7 @@ Not done or still open
 - The ECO converges only by routing every signal wire again (151 minutes);
   the incremental path that keeps unchanged wires did not converge in three
   attempts (r08, r09, r10), each stopped by DRT-1231 on an untouched scan pin.
-- The ECO judges slew before its reroute only; it must judge it after, or
-  repair with a margin before.
+- The ECO judges slew before its reroute only, at the Liberty limit. A
+  repair with a 10% margin there stops with RSZ-0074; splitting the two
+  nets near the limit with insert_buffer is the next step, untried.
 
