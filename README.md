@@ -84,9 +84,11 @@ commit message.
   by a BUFx10 with 63 loads) see 320.3 to 323.7 ps against the 320 ps limit.
   The driver's own edge is 10.8 ps, so the slew is made in the rerouted
   wire's resistance. The ECO judged slew before its reroute (no fault on the
-  old wires) and not after. The fix is a placed repair of that net (its
-  load split, or slew repaired with a margin before the reroute) and another
-  whole-block reroute (151 minutes). Until then r08 is the signed-off layout,
+  old wires, where the worst of these pins had 296.8 ps) and not after. A
+  slew repair with a 10% margin in the ECO stops with RSZ-0074, so the next
+  step is to split the loads of the two nets near the limit (`net3884`,
+  `net3368`) with `insert_buffer` before another whole-block reroute (151
+  minutes). Until then r08 is the signed-off layout,
   runs/signoff.csv holds r08's figures, and there is no release 1.0 and no
   v1.0 tag.
 - Hold at FF for integration: r10 has +8.1 ps in both modes on sign-off's
