@@ -142,6 +142,60 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
   repair_design
 }
 
+# Split nets whose far loads come near the slew limit
+# On a routed block the edge at a far load of a wide net is made in the wire's resistance, and a full reroute can
+# make it worse: net3884 (63 loads, BUFx10, 10.8 ps at its driver) had 296.8 ps at FF on r09's wires and 323.7 ps
+# after r10's reroute, over the 320 ps limit. repair_design with a margin stops with RSZ-0074 on this database, so
+# each net with eight or more loads and an input pin above 90% of the limit gets a second driver: a buffer of the
+# driver's Vt, at the centre of the half of its loads farthest from the driver, takes over that half.
+set split_limit 288.0
+set split_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "input"} {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $split_limit} {
+      dict set split_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+}
+set split_count 0
+foreach net_name [dict keys $split_nets] {
+  set net [get_nets $net_name]
+  set drivers [get_pins -of_objects $net -filter "direction==output"]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  if {[llength $drivers] != 1 || [llength $loads] < 8} {
+    puts "eco: $net_name has [llength $loads] loads and [llength $drivers] drivers, not split"
+    continue
+  }
+  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+  lassign [$driver_inst getLocation] dx dy
+  set ranked {}
+  foreach load $loads {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+    lassign [$inst getLocation] lx ly
+    lappend ranked [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load $lx $ly]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sx 0
+  set sy 0
+  set far_pins {}
+  foreach item $far {
+    lappend far_pins [lindex $item 1]
+    set sx [expr {$sx + [lindex $item 2]}]
+    set sy [expr {$sy + [lindex $item 3]}]
+  }
+  set x [ord::dbu_to_microns [expr {$sx / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sy / [llength $far]}]]
+  set vt [lindex [split [[$driver_inst getMaster] getName] _] end]
+  incr split_count
+  insert_buffer -net $net_name -load_pins $far_pins -buffer_cell BUFx6f_ASAP7_75t_$vt -location [list $x $y] \
+    -buffer_name eco_split_$split_count -net_name eco_split_net_$split_count
+  puts [format "eco: %s split, %d of %d loads to eco_split_%d at (%.1f, %.1f) um" $net_name [llength $far] \
+    [llength $loads] $split_count $x $y]
+}
+puts "eco: $split_count nets split, [sta::max_slew_violation_count] slew faults left"
+
 # Repair setup and hold
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal

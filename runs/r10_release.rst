@@ -151,11 +151,21 @@ place of the ECO's repair_design), and stopped at once::
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'load_slew794/Y' and net 'net794' at grid (196935, 113715): found route to 1 pins, expected 12
 
 as r09's first ECO did, on an existing net whose incremental global route
-the resizer cannot read. The next step is to split the loads of nets above
-90% of the limit with ``insert_buffer -load_pins`` before the reroute (a
-buffer for the half of the loads farthest from the driver), which leaves
-repair_design out, and to judge slew on the rerouted wires before the final
-stage.
+the resizer cannot read. The ECO now splits instead (flow/eco_repair.tcl):
+each net with eight or more loads and an input pin above 288 ps gets a
+buffer of its driver's Vt (BUFx6f) at the centre of the half of its loads
+farthest from the driver, by ``insert_buffer -load_pins``, before the setup
+and hold repair. Run on r09's route in a session stopped before the
+reroute::
+
+   eco: _002718_ has 3 loads and 1 drivers, not split
+   eco: net3368 split, 23 of 46 loads to eco_split_1 at (123.8, 60.0) um
+   eco: net3884 split, 31 of 63 loads to eco_split_2 at (120.0, 60.0) um
+   eco: 2 nets split, 0 slew faults left
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   eco: repaired in 121 s, worst setup 12.2 ps, hold 8.2 ps
+
+The reroute and sign-off of that repair have not run.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +237,9 @@ Not done or still open
 - The ECO converges only by routing every signal wire again (151 minutes);
   the incremental path that keeps unchanged wires did not converge in three
   attempts (r08, r09, r10), each stopped by DRT-1231 on an untouched scan pin.
-- The ECO judges slew before its reroute only, at the Liberty limit. A
-  repair with a 10% margin there stops with RSZ-0074; splitting the two
-  nets near the limit with insert_buffer is the next step, untried.
+- The ECO judges slew before its reroute only. A repair with a 10% margin
+  there stops with RSZ-0074; the ECO now splits the two nets near the limit
+  with insert_buffer, which has run up to the reroute only. Next:
+  ``make eco final NUM_THREADS=12`` (about 160 minutes), sign-off, then the
+  record run and the release run, each in a run of its own.
 

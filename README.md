@@ -85,10 +85,11 @@ commit message.
   The driver's own edge is 10.8 ps, so the slew is made in the rerouted
   wire's resistance. The ECO judged slew before its reroute (no fault on the
   old wires, where the worst of these pins had 296.8 ps) and not after. A
-  slew repair with a 10% margin in the ECO stops with RSZ-0074, so the next
-  step is to split the loads of the two nets near the limit (`net3884`,
-  `net3368`) with `insert_buffer` before another whole-block reroute (151
-  minutes). Until then r08 is the signed-off layout,
+  slew repair with a 10% margin in the ECO stops with RSZ-0074, so the ECO
+  now splits the loads of nets above 90% of the limit (`net3884`, `net3368`)
+  with `insert_buffer` before its reroute. That repair has run up to the
+  reroute only (two nets split, hold +8.2 ps, setup +12.2 ps); the reroute
+  (151 minutes) and sign-off have not. Until then r08 is the signed-off layout,
   runs/signoff.csv holds r08's figures, and there is no release 1.0 and no
   v1.0 tag.
 - Hold at FF for integration: r10 has +8.1 ps in both modes on sign-off's
