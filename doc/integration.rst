@@ -5,10 +5,10 @@ The block is handed over as one flat ASAP7 macro, 202.500 x 135.000 um, with
 signals on M2 to M7 and its supply on M9 straps. ``make views`` writes every
 view into ``build/bcid/views`` from the final database, and the abstract and
 timing models are committed in ``views/``. The views and the figures here come
-from run r10 (``runs/r10_release.rst``, commit 1eae95c), the hold-repaired
-layout, unless a section names another source. r10 has not passed sign-off:
-16 pins of one net exceed the slew limit at FF by up to 3.7 ps (see Known
-limits). The last signed-off layout is r08 (``runs/r08_clean_signoff.rst``).
+from run r11 (``runs/r11_release.rst``; layout built at commit 4cb1a5f, views
+committed at 1b53ade), the released layout, unless a section names another
+source. r11 passed sign-off (SIGNOFF PASS, recorded in ``runs/signoff.csv``)
+with +17.3 ps of setup at SS and +7.8 ps of hold at FF in both modes.
 
 Views
 -----
@@ -91,7 +91,7 @@ check.
 
 With the block's derates, hold at the block's pins read better from the
 models than in flat timing by the following amounts, worst input against
-worst input and worst output against worst output, on the r10 layout
+worst input and worst output against worst output, on the r11 layout
 (``make views-check`` in ``make final-checks``). Single pins differ by up to
 13.9 ps at FF. Leave that much hold
 margin at the pins when you time the top with the models, or time hold at the
@@ -133,7 +133,7 @@ late at each register's active edge:
      - TT
      - FF
    * - ``clk`` (west pin)
-     - 342 ps
+     - 341 ps
      - 257 ps
      - 209 ps
    * - ``ctl_clk`` (north pin)
@@ -141,8 +141,9 @@ late at each register's active edge:
      - 83 ps
      - 67 ps
 
-At SS the ``clk`` registers lie between 305.5 and 365.9 ps (r10; r08 304.6
-to 366.0 ps), and the port registers within 37 ps of the mean.
+At SS the ``clk`` registers lie between 305.1 and 365.8 ps (r11; r08 304.6
+to 366.0 ps), and its 180 port registers between 26.5 ps before and 18.3 ps
+after the mean (``scripts/clock_report.tcl``).
 
 Port timing
 -----------
@@ -174,7 +175,7 @@ may use up to that much more than the budget.
      - ``ctl_clk``
      - 5 ns
 
-The windows left on the r10 layout (``scripts/port_windows.tcl``, part of
+The windows left on the r11 layout (``scripts/port_windows.tcl``, part of
 ``make timing-routed``):
 
 .. list-table::
@@ -186,39 +187,39 @@ The windows left on the r10 layout (``scripts/port_windows.tcl``, part of
      - Hold at FF
    * - ``in_*``
      - 72
-     - +276.5 ps
-     - +9.1 ps
+     - +275.4 ps
+     - +9.5 ps
    * - ``out_*``
      - 92
-     - +308.0 ps
+     - +310.0 ps
      - +40.7 ps
    * - ``reg_*`` inputs
      - 50
-     - +4818.7 ps
-     - +11.1 ps
+     - +4818.5 ps
+     - +11.3 ps
    * - ``reg_*`` outputs
      - 33
-     - +4753.7 ps
-     - +52.0 ps
+     - +4753.9 ps
+     - +51.9 ps
    * - ``scan_in`` 0 to 7
      - 8
-     - +277.1 ps
+     - +277.0 ps
      - +9.2 ps
    * - ``scan_out`` 0 to 7
      - 8
-     - +232.2 ps
+     - +233.8 ps
      - +52.6 ps
    * - ``scan_in[8]``
      - 1
-     - +4808.1 ps
-     - +25.7 ps
+     - +4807.7 ps
+     - +25.8 ps
    * - ``scan_out[8]``
      - 1
-     - +4728.9 ps
-     - +94.7 ps
+     - +4728.3 ps
+     - +95.3 ps
 
 Hold at the inputs counts from a minimum input delay of 0 at the mean clock
-arrival, so the top must not change an input more than 9.1 ps before that
+arrival, so the top must not change an input more than 9.2 ps before that
 arrival.
 
 Every signal port has a buffer just inside the block, so the load that a port
@@ -229,7 +230,7 @@ Power
 
 VDD and VSS are the block's M9 straps, 5.6 um apart. Join them to the chip
 grid at their north and south ends, where the block's static IR drop was
-computed: 1.62% (11.3 mV) at 85.8 mW of workload power at TT (r08 and r10 alike). The drop of the chip
+computed: 1.62% (11.3 mV) at 85.8 mW of workload power at TT (r08, r10 and r11 alike). The drop of the chip
 grid adds to the block's own, so the chip grid may drop at most
 1.38% (9.7 mV) from the bumps to those strap ends to keep the sum within the
 3% of the specification. The SRAMs' power is an estimate (3.0 mW for each
@@ -316,15 +317,16 @@ power and IR drop, and the hold requirement of 50 ps at each SRAM input.
 Known limits
 ------------
 
-* r10, the layout that the views describe, has not passed sign-off: at FF,
-  16 pins of ``net3884`` (a configuration decode bit with 63 loads) see up to
-  323.7 ps of slew against the 320 ps limit, made in the wire's resistance.
-  Its repair needs another whole-block reroute. Hold at FF in r10 is +8.1 ps
-  in both modes, above the +6 ps that the block keeps for integration; in
-  r08, the signed-off layout, it is +1.7 ps at the write enable of lane 0's
-  histogram RAM.
-* Any ECO on this block reroutes every signal wire (151 minutes on 12
-  threads); a reroute that keeps the unchanged wires has not converged.
+* Hold at FF is +7.8 ps in both modes on sign-off's extraction (r11), at a
+  scan input of the register file, above the +6 ps that the block keeps for
+  integration but not by much more. Hold at the block's pins can read worse
+  at a flat top than in the block alone; the views check measures that
+  difference for the models (see Models against the layout).
+* Any ECO on this block reroutes every signal wire (161 minutes on 12
+  threads in r11); a reroute that keeps the unchanged wires has not
+  converged. An ECO that moves wires can raise the slew of long nets, so
+  the ECO splits every net with eight or more loads and a pin above 90% of
+  the slew limit before it reroutes.
 * Hold at the block's pins reads up to 19.9 ps optimistic from the timing
   models with derates (see Models against the layout). Time hold at the top
   flat, with ``bcid.v`` and the SPEF, or leave that margin.

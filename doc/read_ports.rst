@@ -10,16 +10,16 @@ delay into cell and wire delay. A step between two pins of one cell counts as
 cell delay, and a step between cells as wire delay. ``make timing-routed``
 writes it to ``build/bcid/reports/timing_routed.txt``.
 
-The figures below are from the r10 layout, the hold-repaired final database
-(``runs/r10_release.rst``, commit 1eae95c), reported by
-``flow/report_routed.tcl`` in ``make final-checks``. The table was written
-from that report by ``scripts/read_ports_table.py``, which fails when a group
-is missing, a line does not parse or a slack is negative. That layout has
-not passed sign-off (one net's slew at FF, see the record); its timing
-passed. The r08 layout, which did pass, gave the same picture, with lane 2's
-coefficient read at +34.9 ps.
+The figures below are from the r11 layout, the released final database
+(``runs/r11_release.rst``, built at commit 4cb1a5f, views committed at
+1b53ade), reported by ``flow/report_routed.tcl`` in ``make final-checks`` in
+a clean clone of 1b53ade. The table was written from that report by
+``scripts/read_ports_table.py``, which fails when a group is missing, a line
+does not parse or a slack is negative. Sign-off passed on this layout. The
+earlier layouts gave the same picture, with lane 2's coefficient read at
++34.9 ps (r08) and +36.8 ps (r10).
 
-.. list-table:: Read ports at SS, r10 layout
+.. list-table:: Read ports at SS, r11 layout
    :header-rows: 1
 
    * - Lane
@@ -31,156 +31,157 @@ coefficient read at +34.9 ps.
    * - 0
      - bound step 1
      - 8
-     - +490.6
-     - 312.0
-     - 22.9
+     - +508.5
+     - 305.1
+     - 18.4
    * - 0
      - bound step 2
      - 8
-     - +500.3
-     - 328.1
-     - 19.6
+     - +502.0
+     - 326.6
+     - 19.4
    * - 0
      - bound step 3
      - 8
-     - +318.4
-     - 467.8
-     - 47.7
+     - +319.0
+     - 466.4
+     - 49.6
    * - 0
      - bound step 4
+     - 8
+     - +382.5
+     - 431.9
+     - 22.5
+   * - 0
+     - bound step 5
+     - 8
+     - +400.9
+     - 456.7
+     - 10.7
+   * - 0
+     - coefficient set
+     - 30
+     - +109.2
+     - 684.9
+     - 72.0
+   * - 1
+     - bound step 1
+     - 8
+     - +502.2
+     - 305.1
+     - 18.5
+   * - 1
+     - bound step 2
+     - 8
+     - +512.5
+     - 329.0
+     - 14.5
+   * - 1
+     - bound step 3
+     - 8
+     - +298.2
+     - 465.2
+     - 31.6
+   * - 1
+     - bound step 4
+     - 8
+     - +375.7
+     - 438.2
+     - 25.9
+   * - 1
+     - bound step 5
+     - 8
+     - +366.2
+     - 483.5
+     - 9.7
+   * - 1
+     - coefficient set
+     - 30
+     - +107.5
+     - 727.1
+     - 25.6
+   * - 2
+     - bound step 1
+     - 8
+     - +582.3
+     - 236.1
+     - 9.4
+   * - 2
+     - bound step 2
+     - 8
+     - +487.7
+     - 346.1
+     - 10.3
+   * - 2
+     - bound step 3
      - 8
      - +379.4
-     - 429.8
-     - 27.9
-   * - 0
-     - bound step 5
-     - 8
-     - +400.0
-     - 458.1
-     - 10.4
-   * - 0
-     - coefficient set
-     - 30
-     - +106.1
-     - 685.5
-     - 74.7
-   * - 1
-     - bound step 1
-     - 8
-     - +484.8
-     - 312.0
-     - 23.0
-   * - 1
-     - bound step 2
-     - 8
-     - +511.7
-     - 329.6
-     - 14.2
-   * - 1
-     - bound step 3
-     - 8
-     - +304.7
-     - 462.9
-     - 28.3
-   * - 1
-     - bound step 4
-     - 8
-     - +365.7
-     - 443.8
-     - 29.1
-   * - 1
-     - bound step 5
-     - 8
-     - +365.0
-     - 482.7
-     - 11.0
-   * - 1
-     - coefficient set
-     - 30
-     - +109.5
-     - 726.3
-     - 24.5
-   * - 2
-     - bound step 1
-     - 8
-     - +580.7
-     - 235.5
-     - 9.6
-   * - 2
-     - bound step 2
-     - 8
-     - +486.8
-     - 346.8
-     - 10.4
-   * - 2
-     - bound step 3
-     - 8
-     - +378.3
-     - 420.9
+     - 418.8
      - 17.2
    * - 2
      - bound step 4
      - 8
-     - +404.2
-     - 435.7
-     - 12.1
+     - +399.9
+     - 436.5
+     - 15.0
    * - 2
      - bound step 5
      - 8
-     - +357.3
-     - 482.0
-     - 23.0
+     - +359.4
+     - 480.2
+     - 22.8
    * - 2
      - coefficient set
      - 30
-     - +36.8
-     - 733.3
-     - 92.4
+     - +38.4
+     - 728.4
+     - 96.9
    * - 3
      - bound step 1
      - 8
-     - +492.0
-     - 312.0
-     - 22.7
+     - +509.8
+     - 305.1
+     - 18.2
    * - 3
      - bound step 2
      - 8
-     - +507.0
-     - 330.1
-     - 15.5
+     - +507.3
+     - 329.6
+     - 15.8
    * - 3
      - bound step 3
      - 8
-     - +273.6
-     - 514.0
-     - 29.4
+     - +271.6
+     - 515.0
+     - 30.1
    * - 3
      - bound step 4
      - 8
-     - +370.9
-     - 446.3
-     - 38.4
+     - +370.6
+     - 445.0
+     - 40.1
    * - 3
      - bound step 5
      - 8
-     - +381.3
-     - 439.9
-     - 20.8
+     - +383.2
+     - 435.6
+     - 22.9
    * - 3
      - coefficient set
      - 30
-     - +107.2
-     - 716.9
-     - 29.7
+     - +105.7
+     - 716.8
+     - 30.0
 
 Every group is closed. The coefficient reads are the tightest, between
-+36.8 and +109.5 ps, and the boundary reads have +273.6 ps or more.
++38.4 and +109.2 ps, and the boundary reads have +271.6 ps or more.
 
-Lane 2's coefficient read binds at +36.8 ps, with 733.3 ps of cell and
-92.4 ps of wire delay. On the r08 layout its worst path started at the
+Lane 2's coefficient read binds at +38.4 ps, with 728.4 ps of cell and
+96.9 ps of wire delay. On the r08 layout its worst path started at the
 coefficient index register, which is clocked 52 ps after the capturing flop
 (21 ps after reconvergence pessimism), decoded the word select once and
 buffered it to about 60 mux inputs, and then carried the mux output from the
 register file in the middle band to lane 2 through a BUFx6f (run r09 gives
-the path). The r10 path was not read cell by cell; the placement of these
-cells is r08's, and its wire delay is the most of any group again.
+the path). The r11 path was not read cell by cell; the placement of these
+cells is r08's apart from the ECO's eight buffers, and its wire delay is the
+most of any group again.

@@ -111,3 +111,13 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 0 / 0; ECO passes 21,017 ... 0
      - 73,699, 10,613
+   * - r11 (``r11_release.rst``)
+     - 4
+     - ECO with two slew nets split and hold repair, whole-block reroute,
+       views, record and release sign-off: SIGNOFF PASS
+     - +17.3
+     - 0
+     - +7.8
+     - 0
+     - 0 / 0; ECO passes 20,882 ... 0
+     - 73,701, 10,614

@@ -18,100 +18,123 @@ of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Two layouts are reported. **r08** (`runs/r08_clean_signoff.rst`) is the last
-signed-off one: built by `make signoff NUM_THREADS=12` in a clean checkout
-(synthesis to detailed route at commit cf0f7e2, ECO to sign-off at commit
-7fb4d42), it ended with **SIGNOFF PASS** (28 checks passed, none open), and a
-second clean checkout of 7fb4d42 repeated it in one pass. **r10**
-(`runs/r10_release.rst`) is the current final database: r08's route with the
-hold ECO (six hold buffers, one Vt swap) and every signal wire routed again,
-signed off from a clean clone of commit 1eae95c. It ended with **SIGNOFF
-FAIL**: every check passed but electrical, where 16 pins of one net exceed
-the FF slew limit by up to 3.7 ps. r10 is therefore not signed off, and there
-is no release.
+**r11** (`runs/r11_release.rst`) is the released layout, release 1.0. Its
+stages were built by `make eco final NUM_THREADS=12` at commit 4cb1a5f on
+r09's routed database (synthesis to detailed route at commit 0ca5770; `rtl/`
+at the freeze, f69da56): the ECO splits the two nets near the slew limit,
+repairs hold to +8 ps at FF and routes every signal wire again. A record
+run of sign-off in a clean clone of 1b53ade ended with **SIGNOFF PASS**
+(29 checks passed, none open) and wrote `runs/signoff.csv`; the release run
+(`signoff run --release`) on a clean clone of 5d345b2 is given under
+Release 1.0. **r08** (`runs/r08_clean_signoff.rst`) is the earlier
+signed-off layout, kept for comparison; r10 (`runs/r10_release.rst`) failed
+sign-off on the slew of one net at FF, which r11 fixes.
 
-| Target | Specification | r08 (SIGNOFF PASS) | r10 (SIGNOFF FAIL) | Met |
+| Target | Specification | r11 (release 1.0, SIGNOFF PASS) | r08 (SIGNOFF PASS) | Met |
 |---|---|---|---|---|
-| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +12.2 ps (TT +218.0, FF +316.4) | +15.2 ps (TT +216.4, FF +315.2) | yes |
-| Hold at SS, TT and FF, `func` mode | 8 ps uncertainty | +17.2 / +12.0 / +1.7 ps | +17.9 / +11.9 / +8.1 ps | yes |
-| Hold at SS, TT and FF, `shift` mode | 8 ps uncertainty | +17.2 / +12.0 / +7.0 ps | +17.9 / +11.9 / +8.1 ps | yes |
-| Hold margin kept for integration | at least +6 ps at FF in both modes | +1.7 ps (`func`) | +8.1 ps in both modes | r10 only, not signed off |
-| `in_*` budget, worst setup at SS / hold at FF | 380 ps from the mean clock arrival | +276.1 / +8.5 ps (r08 layout, r09) | +276.5 / +9.1 ps | yes |
-| `out_*` budget | 420 ps | +307.7 / +41.2 ps | +308.0 / +40.7 ps | yes |
-| `reg_*` budget | 5 ns on `ctl_clk` | inputs +4818.2 / +11.6 ps, outputs +4753.8 / +52.0 ps | inputs +4818.7 / +11.1 ps, outputs +4753.7 / +52.0 ps | yes |
-| Slew, capacitance | Liberty and SDC limits | no pin over | 16 pins of `net3884` over 320 ps at FF, worst 323.7 ps | **no** in r10 |
+| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +17.3 ps (TT +217.4, FF +316.1) | +12.2 ps (TT +218.0, FF +316.4) | yes |
+| Hold at SS, TT and FF, `func` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | +17.2 / +12.0 / +1.7 ps | yes |
+| Hold at SS, TT and FF, `shift` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | +17.2 / +12.0 / +7.0 ps | yes |
+| Hold margin kept for integration | at least +6 ps at FF in both modes | +7.8 ps in both modes | +1.7 ps (`func`) | yes (r11) |
+| `in_*` budget, worst setup at SS / hold at FF | 380 ps from the mean clock arrival | +275.4 / +9.5 ps | +276.1 / +8.5 ps (r08 layout, r09) | yes |
+| `out_*` budget | 420 ps | +310.0 / +40.7 ps | +307.7 / +41.2 ps | yes |
+| `reg_*` budget | 5 ns on `ctl_clk` | inputs +4818.5 / +11.3 ps, outputs +4753.9 / +51.9 ps | inputs +4818.2 / +11.6 ps, outputs +4753.8 / +52.0 ps | yes |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 290.3 ps at SS, 248.6 ps at FF | no pin over | yes |
 | Buffer at every port | sign-off rule | every port | every port | yes |
-| Utilization | 56% | 55.92% | 55.93% | yes |
-| SLVT share | at most 32% of cells | 15.27% | 15.26% | yes |
+| Utilization | 56% | 55.93% | 55.92% | yes |
+| SLVT share | at most 32% of cells | 15.26% | 15.27% | yes |
 | Static IR drop per rail | at most 3%, fed at the M9 strap ends | 1.62% (11.3 mV at 85.8 mW) | 1.62% (11.3 mV at 85.8 mW) | yes |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | yes |
 | DRC, LVS, routing | no marker | 0, pass, 0 router markers | 0, pass, 0 router markers | yes |
 | Die area and outline | at most 27,337.5 um2, 3:2, wider than tall | 27,337.5 um2, 202.500 x 135.000 um | same | yes |
-| Clock trees | insertion at most half the period, spread at most 15% | clk 304.6 to 366.0 ps at SS, spread 61.4 ps | clk 305.5 to 365.9 ps at SS, spread 60.4 ps | yes |
-| Read ports closed | every group at SS, 5% OCV, extracted | every group, worst lane 2 coefficient read +34.9 ps | every group, worst lane 2 coefficient read +36.8 ps ([doc/read_ports.rst](doc/read_ports.rst)) | yes |
+| Clock trees | insertion at most half the period, spread at most 15% | clk 305.1 to 365.8 ps at SS, spread 60.7 ps | clk 304.6 to 366.0 ps at SS, spread 61.4 ps | yes |
+| Read ports closed | every group at SS, 5% OCV, extracted | every group, worst lane 2 coefficient read +38.4 ps ([doc/read_ports.rst](doc/read_ports.rst)) | every group, worst lane 2 coefficient read +34.9 ps | yes |
 | Lane throughput | 1000 per mille | 1000 | 1000 | yes |
 | Result latency | at most 9 cycles | 8 | 8 | yes |
-| Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 73,693 placed with taps | 69,421 synthesized, 73,699 placed | estimate low |
+| Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 73,701 placed with taps | 69,421 synthesized, 73,693 placed | estimate low |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 95% | same | yes |
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | pass | yes |
-| Committed views equal the rebuilt ones | sign-off's rebuilt check | (not committed then) | pass, LEF and three models | yes |
+| Committed views equal the rebuilt ones | sign-off's rebuilt check | pass, LEF and three models | (not committed then) | yes |
 | Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | pass | yes |
 | Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | pass | yes |
-| Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins (r08 layout, r09) | pass at SS, TT and FF, 273 pins; both faulty models fail | yes |
+| Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail | pass at SS, TT and FF, 273 pins (r08 layout, r09) | yes |
 | Surviving mutant | killed or proved equivalent | proved equivalent (`make mutant-proof`) | same | yes |
 
-The design is flat, so the sign-off run's timing is already flat timing.
+The r11 figures are from the record run and `make final-checks` in the
+clean clone of 1b53ade (runs/r11_release.rst). The design is flat, so the
+sign-off run's timing is already flat timing.
 
 The one control mutant that the bench leaves alive inverts the load enable of
 `minimum_target_q` in `bcid_core_regs`. The target is read only two cycles
 after the access starts, and the register port starts no access in between,
 so no input can make it visible. `make mutant-proof` proves this with SBY.
 
+## Release 1.0
+
+Release 1.0 is the r11 layout. Its sign-off run with `--release`
+(`signoff run signoff/bcid.toml --out build/signoff/bcid -j 11 --release`),
+in a clean clone of commit 5d345b2 beside the locked limits, ended with
+**SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults not
+applicable), and its record check found all 18 figures within tolerance of
+`runs/signoff.csv`. The tag `v1.0` marks the commit that adds this section;
+it changes only the README, doc/, runs/ and the layout picture against
+5d345b2.
+
+What chip integration receives:
+
+- committed: the abstract `views/bcid.lef` and the timing models
+  `views/bcid_SS.lib`, `bcid_TT.lib`, `bcid_FF.lib`, which sign-off holds
+  to the ones that `make views` writes again;
+- built by `make views` into `build/bcid/views` and not committed: the GDS,
+  the netlist `bcid.v`, the SPEF per corner and the SDC;
+- the guide to using them: [doc/integration.rst](doc/integration.rst), with
+  the read-port table in [doc/read_ports.rst](doc/read_ports.rst).
+
+To rebuild: `make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--release` from a
+clean checkout. The released stages ran at 12 threads (detailed route and
+the ECO's reroute each take about two and a half hours); the router's result
+repeats at a fixed thread count, so use 12 to get the released layout. A
+rebuild from an empty build folder has not been run for r11; for r08 a
+second clean checkout repeated the sign-off in one pass.
+
 ## RTL freeze
 
 The RTL is frozen at commit f69da56; `rtl/` has not changed since, and r08
-was built from it. The outline is a 202.500 x 135.000 um die (3:2) with a
-198.180 x 130.680 um core, which puts the routed block at 55.92% (r08). The
-floorplan derives it from the synthesized cell area with a 20% growth
-allowance, and the measured utilization confirms that allowance. A later RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit message.
+and r11 were built from it. The outline is a 202.500 x 135.000 um die (3:2)
+with a 198.180 x 130.680 um core, which puts the routed block at 55.93%
+(r11). The floorplan derives it from the synthesized cell area with a 20%
+growth allowance, and the measured utilization confirms that allowance. A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 ## Open items
 
-- **Sign-off of the hold-repaired layout fails on slew (r10).** At FF, 16 C
-  pins of OR3x1 cells on `net3884` (a configuration-address decode bit driven
-  by a BUFx10 with 63 loads) see 320.3 to 323.7 ps against the 320 ps limit.
-  The driver's own edge is 10.8 ps, so the slew is made in the rerouted
-  wire's resistance. The ECO judged slew before its reroute (no fault on the
-  old wires, where the worst of these pins had 296.8 ps) and not after. A
-  slew repair with a 10% margin in the ECO stops with RSZ-0074, so the ECO
-  now splits the loads of nets above 90% of the limit (`net3884`, `net3368`)
-  with `insert_buffer` before its reroute. That repair has run up to the
-  reroute only (two nets split, hold +8.2 ps, setup +12.2 ps); the reroute
-  (151 minutes) and sign-off have not. Until then r08 is the signed-off layout,
-  runs/signoff.csv holds r08's figures, and there is no release 1.0 and no
-  v1.0 tag.
-- Hold at FF for integration: r10 has +8.1 ps in both modes on sign-off's
-  extraction, above the +6 ps goal, but is not signed off; r08, which is,
-  has +1.7 ps. The cause of r08's shortfall (r09): the global-route estimate
-  at FF overstates the load of short nets, so a two-cell path into the SRAM's
-  50 ps hold requirement read 15 ps better at global route than after
-  routing. The ECO therefore repairs hold on the routed database to +8 ps.
+- Hold at FF is +7.8 ps in both modes (r11), above the +6 ps that the block
+  keeps for integration. The cause of r08's shortfall (+1.7 ps, r09): the
+  global-route estimate at FF overstates the load of short nets, so a
+  two-cell path into the SRAM's 50 ps hold requirement read 15 ps better at
+  global route than after routing. The ECO therefore repairs hold on the
+  routed database to +8 ps; the reroute took 0.4 ps of that in r11.
 - The ECO converges only by routing every signal wire again from the kept
-  guides (r10: 151 minutes, markers 21,017 to 0), so an ECO changes the metal
-  of the whole block. The incremental reroute that keeps unchanged wires did
-  not converge in three attempts (r08, r09, r10): each stopped with DRT-1231
-  on an untouched scan pin of an SDFHx1 (`u_core_regs.lane_rdata_q[3]_reg/SE`
-  twice, `g_lane[0].u_lane.s1_state_high_2[1]_reg/SI` once that net was
-  rerouted too), and its markers stayed near 1,850 in the third pass.
-- The committed views (`views/`) are r10's, so they describe a layout that
-  is not signed off. Hold reads up to 19.9 ps optimistic from the models
-  with derates (r10 layout, inputs at SS; see doc/integration.rst).
+  guides (r11: 161 minutes, markers 20,882 to 0; r10: 151 minutes), so an
+  ECO changes the metal of the whole block. The incremental reroute that
+  keeps unchanged wires did not converge in three attempts (r08, r09, r10):
+  each stopped with DRT-1231 on an untouched scan pin of an SDFHx1
+  (`u_core_regs.lane_rdata_q[3]_reg/SE` twice,
+  `g_lane[0].u_lane.s1_state_high_2[1]_reg/SI` once that net was rerouted
+  too), and its markers stayed near 1,850 in the third pass.
+- The ECO judges slew on the old wires before its reroute. It splits nets
+  of eight or more loads with a pin above 90% of the limit; smaller nets
+  are left, so a later ECO could still see a net cross the limit after the
+  reroute (in r11 none did: no pin above 288 ps at FF).
+- Hold at the block's pins reads up to 19.9 ps optimistic from the timing
+  models with derates (r11 layout, inputs at SS; see doc/integration.rst).
 - The size estimate of 50,000 placed cells was low by about 40% at four lanes
   (doc/design_review.rst, L1).
 - The mutant proof starts from zeros, at four lanes; power-up without a reset
   is reasoned, not proved.
+- Every figure that rests on the SRAMs' typical-only views (paths into and
+  out of the SRAMs, their power and IR share) is an estimate.
 
 ## What you need
 
