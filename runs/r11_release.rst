@@ -133,6 +133,14 @@ ran alone (22 minutes)::
 
 Every figure equalled its recorded value. This is release 1.0.
 
+The commit that adds the Release 1.0 section to the README (c2d196d, which
+changes only the README, doc/ and runs/ against 5d345b2) was cloned afresh
+into /work/release3 and signed off by ``make signoff NUM_THREADS=12
+SIGNOFF_FLAGS=--release``, which rebuilt the views, ran sign-off with
+``--release`` and then ``make final-checks``: SIGNOFF PASS (30 passed), and
+every project check passed again with the same figures. The tag ``v1.0``
+marks c2d196d.
+
 .. list-table::
    :header-rows: 1
 

@@ -127,6 +127,17 @@ named in its commit message.
   of eight or more loads with a pin above 90% of the limit; smaller nets
   are left, so a later ECO could still see a net cross the limit after the
   reroute (in r11 none did: no pin above 288 ps at FF).
+- What limits setup is recorded, not changed (runs/r09_hold_eco.rst). The
+  worst endpoint (+17.3 ps at SS in r11) is a phase clock-gate enable in
+  lane 2's configuration. The gate's clock pin is reached 138 ps before the
+  launching flop's (r09, global route), as the tree must, so the cause is
+  the six-cell decode of the configuration address ahead of the enable,
+  which only an RTL change (a registered enable) would remove. Lane 2's
+  coefficient read (+38.4 ps in r11) is limited, on the path read in r09,
+  by its index register being clocked 52 ps after the capturing flop, a
+  select buffered to about 60 mux inputs, and the crossing from the
+  register file to lane 2. Each fix needs a new placement and route; with
+  every endpoint met, none was made.
 - Hold at the block's pins reads up to 19.9 ps optimistic from the timing
   models with derates (r11 layout, inputs at SS; see doc/integration.rst).
 - The size estimate of 50,000 placed cells was low by about 40% at four lanes
