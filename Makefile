@@ -5,6 +5,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 NUM_THREADS ?= 4
+
+# Run every layout stage at one thread count
+# Placement, the router and the ECO's route give other results at another count, so a release is rebuilt exactly
+# only at this one, whatever NUM_THREADS the checks use.
+LAYOUT_THREADS := 12
 LANES ?= 4
 BUILD_DIR ?= build/bcid
 SIGNOFF_DIR ?= build/signoff
@@ -34,7 +39,7 @@ $(eval $(call stage_key,synth,flow/synth.tcl flow/platform.tcl rtl/files.f $(RTL
 $(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/platform.tcl,synth))
 $(eval $(call stage_key,pdn,flow/pdn.tcl flow/platform.tcl,floorplan))
 $(eval $(call stage_key,scan,flow/scan_swap.tcl flow/platform.tcl,pdn))
-$(eval $(call stage_key,place,flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/platform.tcl constraints/bcid_func.sdc,scan))
+$(eval $(call stage_key,place,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/platform.tcl constraints/bcid_func.sdc,scan))
 $(eval $(call stage_key,cts,flow/cts.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,place))
 $(eval $(call stage_key,groute,flow/groute.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,cts))
 $(eval $(call stage_key,route,flow/droute.tcl flow/platform.tcl,groute))
@@ -50,7 +55,7 @@ $(BUILD_DIR)/1_synth.v: $(KEY_DIR)/synth.key
 define openroad_stage
 $(BUILD_DIR)/$(1): $(KEY_DIR)/$(2).key $(BUILD_DIR)/$(3)
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) flow/$(4) 2>&1 | tee $(LOG_DIR)/$(basename $(1)).log
+	NUM_THREADS=$(LAYOUT_THREADS) openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/$(4) 2>&1 | tee $(LOG_DIR)/$(basename $(1)).log
 endef
 
 $(eval $(call openroad_stage,2_floorplan.odb,floorplan,1_synth.v,floorplan.tcl))

@@ -73,6 +73,11 @@ puts [format "place: global placement at density %.2f" $density]
 global_placement -timing_driven -routability_driven -density $density
 puts "place: global placement done at [expr {[clock seconds] - $start}] s"
 
+# Add spare cells
+# They go in after global placement, so that their density follows the cells', and before stitching, so that the
+# spare flops join the chains.
+source [file join [file dirname [info script]] spares.tcl]
+
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 puts "place: scan chains stitched"

@@ -1,0 +1,157 @@
+# Spare cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Name the cells of one cluster
+# The gates are LVT like the lane datapath, since a metal-only change cannot swap Vt later. The flop keeps the
+# design's RVT scan flop, so that the tree sees the same sink as everywhere else.
+set spare_kinds {
+  inverter INVx2_ASAP7_75t_L
+  buffer BUFx2_ASAP7_75t_L
+  nand NAND2x1_ASAP7_75t_L
+  nor NOR2x1_ASAP7_75t_L
+  mux_a AO22x1_ASAP7_75t_L
+  mux_b AO22x1_ASAP7_75t_L
+  xor XOR2x2_ASAP7_75t_L
+  hold HB1xp67_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
+# Spend 1% of the standard-cell area
+# Clusters follow the placed cell density in bins of 40 rows, so that the lanes' datapath gets more than open areas.
+set spare_share 0.01
+set spare_bin 10.8
+
+# Sum the cluster's area
+set cluster_width 0
+foreach {kind master_name} [concat $spare_kinds [list tie $spare_tie]] {
+  set master($kind) [$db findMaster $master_name]
+  if {$master($kind) eq "NULL"} {
+    error "spares: no master $master_name"
+  }
+  incr cluster_width [$master($kind) getWidth]
+}
+set row_height [$master(tie) getHeight]
+set cluster_area [expr {double($cluster_width) * $row_height / ($dbu * $dbu)}]
+
+# Sum standard-cell area by bin
+set core [$block getCoreArea]
+set bin [expr {round($spare_bin * $dbu)}]
+set columns [expr {int(ceil([$core dx] / double($bin)))}]
+set rows [expr {int(ceil([$core dy] / double($bin)))}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set inst_master [$inst getMaster]
+  if {[$inst_master isBlock] || [$inst_master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY] / ($dbu * $dbu)}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set key [list [expr {min($columns - 1, max(0, ($x - [$core xMin]) / $bin))}] \
+    [expr {min($rows - 1, max(0, ($y - [$core yMin]) / $bin))}]]
+  if {![info exists bin_area($key)]} {
+    set bin_area($key) 0.0
+    set bin_x($key) 0.0
+    set bin_y($key) 0.0
+  }
+  set bin_area($key) [expr {$bin_area($key) + $area}]
+  set bin_x($key) [expr {$bin_x($key) + $area * $x}]
+  set bin_y($key) [expr {$bin_y($key) + $area * $y}]
+  set cell_area [expr {$cell_area + $area}]
+}
+set clusters [expr {max(1, round($spare_share * $cell_area / $cluster_area))}]
+puts [format "spares: %d clusters of %.3f um2 for %.1f um2 of cells" $clusters $cluster_area $cell_area]
+
+# Find each tie's feed nets
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
+  error "spares: clk or scan_en has no net"
+}
+
+# Deal clusters to bins in a serpentine
+# Each bin is owed its share of the clusters by cell area, and the remainder carries to the next bin, so that the
+# total is exact and no region gathers the rounding.
+set owed 0.0
+set placed 0
+set kept {}
+set report [open $build_dir/reports/spares.txt w]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set step 0} {$step < $columns} {incr step} {
+    set column [expr {$row % 2 ? $columns - 1 - $step : $step}]
+    set key [list $column $row]
+    if {![info exists bin_area($key)]} {
+      continue
+    }
+    set owed [expr {$owed + $clusters * $bin_area($key) / $cell_area}]
+    while {$owed >= 0.5 && $placed < $clusters} {
+      set owed [expr {$owed - 1.0}]
+
+      # Center the cluster on the bin's cells, one row up per extra cluster in the bin
+      set x [expr {round($bin_x($key) / $bin_area($key)) - $cluster_width / 2}]
+      set y [expr {round($bin_y($key) / $bin_area($key))}]
+      set y [expr {$y + ($placed % 3) * $row_height}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - $cluster_width)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+
+      # Create the tie and its net
+      set name spare_$placed
+      set tie [odb::dbInst_create $block $master(tie) ${name}_tie]
+      set low [odb::dbNet_create $block ${name}_low]
+      [$tie findITerm L] connect $low
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      lappend kept $tie
+      set left [expr {$x + [$master(tie) getWidth]}]
+
+      # Create the gates and the flop with every input tied low
+      foreach {kind master_name} $spare_kinds {
+        set inst [odb::dbInst_create $block $master($kind) ${name}_$kind]
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          switch [[$iterm getMTerm] getName] {
+            CLK { $iterm connect $clock_net }
+            SE { $iterm connect $scan_enable }
+            SI { }
+            default { $iterm connect $low }
+          }
+        }
+        $inst setLocation $left $y
+        $inst setPlacementStatus PLACED
+        if {$kind ne "flop"} {
+          lappend kept $inst
+        }
+        set left [expr {$left + [$master($kind) getWidth]}]
+      }
+      lappend kept $low
+      puts $report [format "cluster %d bin %d %d at %.3f %.3f" $placed $column $row \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr placed
+    }
+  }
+}
+close $report
+
+# Connect supplies, then keep the spares from repair
+# The tree builder refuses a dont_touch sink, so the flops stay free. global_connect skips dont_touch cells, so it
+# runs first.
+global_connect
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+
+# Record the cluster count for the floorplan check
+odb::dbIntProperty_create $block spare_clusters $placed
+puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of the cell area" $placed \
+  [expr {$placed * ([llength $spare_kinds] / 2 + 1)}] [expr {$placed * $cluster_area}] \
+  [expr {100.0 * $placed * $cluster_area / $cell_area}]]
+if {$placed != $clusters} {
+  error "spares: placed $placed of $clusters clusters"
+}
