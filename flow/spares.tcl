@@ -74,6 +74,44 @@ if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
   error "spares: clk or scan_en has no net"
 }
 
+# Create one cluster at a place
+# Its cells stand in one row from the left, and legalization later moves them into free sites nearby.
+proc spare_cluster {name x y} {
+  global block master spare_kinds clock_net scan_enable kept
+
+  # Create the tie and its net
+  set tie [odb::dbInst_create $block $master(tie) ${name}_tie]
+  set low [odb::dbNet_create $block ${name}_low]
+  [$tie findITerm L] connect $low
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  lappend kept $tie
+  set left [expr {$x + [$master(tie) getWidth]}]
+
+  # Create the gates and the flop with every input tied low
+  foreach {kind master_name} $spare_kinds {
+    set inst [odb::dbInst_create $block $master($kind) ${name}_$kind]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      switch [[$iterm getMTerm] getName] {
+        CLK { $iterm connect $clock_net }
+        SE { $iterm connect $scan_enable }
+        SI { }
+        default { $iterm connect $low }
+      }
+    }
+    $inst setLocation $left $y
+    $inst setPlacementStatus PLACED
+    if {$kind ne "flop"} {
+      lappend kept $inst
+    }
+    set left [expr {$left + [$master($kind) getWidth]}]
+  }
+  lappend kept $low
+}
+
 # Deal clusters to bins in a serpentine
 # Each bin is owed its share of the clusters by cell area, and the remainder carries to the next bin, so that the
 # total is exact and no region gathers the rounding.
@@ -99,42 +137,84 @@ for {set row 0} {$row < $rows} {incr row} {
       set x [expr {min(max($x, [$core xMin]), [$core xMax] - $cluster_width)}]
       set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
 
-      # Create the tie and its net
-      set name spare_$placed
-      set tie [odb::dbInst_create $block $master(tie) ${name}_tie]
-      set low [odb::dbNet_create $block ${name}_low]
-      [$tie findITerm L] connect $low
-      $tie setLocation $x $y
-      $tie setPlacementStatus PLACED
-      lappend kept $tie
-      set left [expr {$x + [$master(tie) getWidth]}]
-
-      # Create the gates and the flop with every input tied low
-      foreach {kind master_name} $spare_kinds {
-        set inst [odb::dbInst_create $block $master($kind) ${name}_$kind]
-        foreach iterm [$inst getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          switch [[$iterm getMTerm] getName] {
-            CLK { $iterm connect $clock_net }
-            SE { $iterm connect $scan_enable }
-            SI { }
-            default { $iterm connect $low }
-          }
-        }
-        $inst setLocation $left $y
-        $inst setPlacementStatus PLACED
-        if {$kind ne "flop"} {
-          lappend kept $inst
-        }
-        set left [expr {$left + [$master($kind) getWidth]}]
-      }
-      lappend kept $low
+      spare_cluster spare_$placed $x $y
       puts $report [format "cluster %d bin %d %d at %.3f %.3f" $placed $column $row \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       incr placed
     }
+  }
+}
+
+# Add clusters at each lane's link-word registers
+# A change to the handling of a link word lands at the lane's S1 sample, pedestal, channel and parity registers, which
+# stand at the west edge where the density share leaves one cluster or two within 15 um, while the first change
+# request alone needs ten AO22 a lane there. Each lane's link-word flops are split into groups around the points
+# where they gather (k-means), and each group gets a cluster at its centre.
+set density_clusters $placed
+set lane_clusters 6
+set stage_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.s1_(raw|pedestal|channel|crossing|valid|parity_error)} \
+      [$inst getName] -> lane] \
+      && [string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend stage_flops $lane [list $x $y]
+  }
+}
+if {[dict size $stage_flops] == 0} {
+  error "spares: no link-word flops found"
+}
+dict for {lane places} $stage_flops {
+
+  # Seed the groups by height, then move each centre to the mean of its nearest flops
+  set places [lsort -integer -index 1 $places]
+  set count [llength $places]
+  set centres {}
+  for {set group 0} {$group < $lane_clusters} {incr group} {
+    lappend centres [lindex $places [expr {(2 * $group + 1) * $count / (2 * $lane_clusters)}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    array unset sum
+    foreach place $places {
+      set best 0
+      set best_distance Inf
+      for {set group 0} {$group < $lane_clusters} {incr group} {
+        lassign [lindex $centres $group] cx cy
+        set distance [expr {hypot([lindex $place 0] - $cx, [lindex $place 1] - $cy)}]
+        if {$distance < $best_distance} {
+          set best $group
+          set best_distance $distance
+        }
+      }
+      lappend sum($best) $place
+    }
+    set moved {}
+    for {set group 0} {$group < $lane_clusters} {incr group} {
+      if {![info exists sum($group)]} {
+        lappend moved [lindex $centres $group]
+        continue
+      }
+      set sx 0
+      set sy 0
+      foreach place $sum($group) {
+        incr sx [lindex $place 0]
+        incr sy [lindex $place 1]
+      }
+      lappend moved [list [expr {$sx / [llength $sum($group)]}] [expr {$sy / [llength $sum($group)]}]]
+    }
+    set centres $moved
+  }
+
+  # Create a cluster at each centre
+  foreach centre $centres {
+    lassign $centre x y
+    set x [expr {$x - $cluster_width / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $cluster_width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+    spare_cluster spare_$placed $x $y
+    puts $report [format "cluster %d lane %d link word at %.3f %.3f" $placed $lane \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr placed
   }
 }
 close $report
@@ -149,9 +229,10 @@ foreach object $kept {
 
 # Record the cluster count for the floorplan check
 odb::dbIntProperty_create $block spare_clusters $placed
+odb::dbIntProperty_create $block spare_density_clusters $density_clusters
 puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of the cell area" $placed \
   [expr {$placed * ([llength $spare_kinds] / 2 + 1)}] [expr {$placed * $cluster_area}] \
   [expr {100.0 * $placed * $cluster_area / $cell_area}]]
-if {$placed != $clusters} {
-  error "spares: placed $placed of $clusters clusters"
+if {$placed != $clusters + [dict size $stage_flops] * $lane_clusters} {
+  error "spares: placed $placed clusters, not $clusters by density and $lane_clusters at each lane's link word"
 }

@@ -405,5 +405,183 @@ set shortest [tcl::mathfunc::min {*}$chain_lengths]
 set longest [tcl::mathfunc::max {*}$chain_lengths]
 check [expr {$longest - $shortest <= 0.05 * $longest}] "core chains balanced within 5% ($shortest to $longest flops)"
 
+# Check the spare cells
+# Clusters of the kinds below, about 1% of the standard-cell area, follow the cell density, so a fix finds one within
+# about 10 um. The count comes from the placement stage, which records it in the database, so a lost cluster shows.
+set spare_masters {
+  tie TIELOx1_ASAP7_75t_R inverter INVx2_ASAP7_75t_L buffer BUFx2_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L
+  nor NOR2x1_ASAP7_75t_L mux_a AO22x1_ASAP7_75t_L mux_b AO22x1_ASAP7_75t_L xor XOR2x2_ASAP7_75t_L
+  hold HB1xp67_ASAP7_75t_L flop SDFHx1_ASAP7_75t_R
+}
+set property [odb::dbIntProperty_find $block spare_clusters]
+set recorded [expr {$property eq "NULL" ? 0 : [$property getValue]}]
+set property [odb::dbIntProperty_find $block spare_density_clusters]
+set by_density [expr {$property eq "NULL" ? 0 : [$property getValue]}]
+check [expr {$recorded > 0 && $by_density > 0 && $by_density <= $recorded}] \
+  "placement recorded $recorded spare clusters, $by_density by density and [expr {$recorded - $by_density}] at the lanes' link words"
+
+# Collect spares by cluster and kind
+set spare_area 0.0
+set logic_area 0.0
+set logic_places {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match FILLER* $name] \
+      || [string match DECAP* $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+  if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> index kind]} {
+    set spare($index,$kind) $inst
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set logic_area [expr {$logic_area + $area}]
+    lappend logic_places [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $area]
+  }
+}
+set share [expr {100.0 * $spare_area / max(1.0, $logic_area)}]
+check [expr {$share >= 0.8 && $share <= 1.5}] [format "spares take %.1f um2, %.2f%% of the cell area, within 0.8%% to 1.5%%" \
+  $spare_area $share]
+
+# Find a gate ahead of a flop's clock pin
+proc clock_gate_ahead {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# Check each cluster's cells, ties, keeps and clock
+set complete 0
+set tie_faults 0
+set keep_faults 0
+set clock_faults 0
+set used 0
+set centers {}
+set density_centers {}
+for {set index 0} {$index < $recorded} {incr index} {
+  set whole 1
+  foreach {kind master_name} $spare_masters {
+    if {![info exists spare($index,$kind)] || [[$spare($index,$kind) getMaster] getName] ne $master_name} {
+      set whole 0
+      continue
+    }
+    incr by_kind($kind)
+  }
+  if {!$whole} {
+    puts "check_floorplan: spare cluster $index is incomplete"
+    continue
+  }
+  incr complete
+  set low [[$spare($index,tie) findITerm L] getNet]
+  foreach {kind master_name} $spare_masters {
+    set inst $spare($index,$kind)
+    if {[$inst isDoNotTouch] != ($kind ne "flop")} {
+      incr keep_faults
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} && [$iterm getNet] ne $low} {
+        set tied 0
+      }
+    }
+    if {!$tied} {
+      incr used
+    }
+  }
+  if {[clock_gate_ahead $spare($index,flop)] || [clock_port $spare($index,flop)] ne "clk"} {
+    incr clock_faults
+  }
+  set box [$spare($index,mux_a) getBBox]
+  set center [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  lappend centers $center
+  if {$index < $by_density} {
+    lappend density_centers $center
+  }
+}
+set kinds {}
+foreach {kind master_name} $spare_masters {
+  lappend kinds "$kind [expr {[info exists by_kind($kind)] ? $by_kind($kind) : 0}]"
+}
+puts "check_floorplan: spares by kind: [join $kinds {, }]"
+set extra [expr {[array size spare] - 10 * $recorded}]
+check [expr {$complete == $recorded && $recorded > 0 && $extra <= 0}] \
+  "spare clusters: $complete of $recorded complete, [expr {max(0, $extra)}] cells outside them"
+check [expr {$keep_faults == 0}] "spare gates and ties dont_touch, spare flops free ($keep_faults faults)"
+check [expr {$clock_faults == 0}] "spare flops clocked from the ungated clk tree ($clock_faults faults)"
+puts "check_floorplan: $used spare cells with an input off their tie net, used by a change"
+
+# Count clusters by region against the cell density
+# The core is cut into a 3 x 3 grid, and each region must hold its share of the density clusters by cell area within
+# 30% or two.
+set core [$block getCoreArea]
+set region_width [expr {[um [$core dx]] / 3.0}]
+set region_height [expr {[um [$core dy]] / 3.0}]
+proc region_of {x y} {
+  set column [expr {min(2, max(0, int(($x - [um [[$::block getCoreArea] xMin]]) / $::region_width)))}]
+  set row [expr {min(2, max(0, int(($y - [um [[$::block getCoreArea] yMin]]) / $::region_height)))}]
+  return "$column,$row"
+}
+foreach place $logic_places {
+  lassign $place x y area
+  set region [region_of $x $y]
+  if {![info exists region_area($region)]} {
+    set region_area($region) 0.0
+  }
+  set region_area($region) [expr {$region_area($region) + $area}]
+}
+foreach center $density_centers {
+  incr region_clusters([region_of {*}$center])
+}
+set region_faults 0
+foreach region [lsort [array names region_area]] {
+  set expected [expr {[llength $density_centers] * $region_area($region) / $logic_area}]
+  set found [expr {[info exists region_clusters($region)] ? $region_clusters($region) : 0}]
+  set ok [expr {abs($found - $expected) <= max(2.0, 0.3 * $expected)}]
+  puts [format "check_floorplan: region %s: %d clusters for %.1f by cell area%s" $region $found $expected \
+    [expr {$ok ? "" : ", out of bounds"}]]
+  if {!$ok} {
+    incr region_faults
+  }
+}
+check [expr {$region_faults == 0 && [llength $density_centers] > 0}] "spare clusters follow the cell density in 9 regions ($region_faults off)"
+
+# Measure the distance from each cell to its nearest cluster
+set near 0
+set farthest 0.0
+foreach place $logic_places {
+  lassign $place x y
+  set best 1e9
+  foreach center $centers {
+    set distance [expr {hypot($x - [lindex $center 0], $y - [lindex $center 1])}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  if {$best <= 10.0} {
+    incr near
+  }
+  set farthest [expr {max($farthest, $best)}]
+}
+set near_share [expr {100.0 * $near / max(1, [llength $logic_places])}]
+check [expr {$near_share >= 90.0}] [format "%.1f%% of cells within 10 um of a spare cluster (at least 90%%), farthest %.1f um" \
+  $near_share $farthest]
+
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
