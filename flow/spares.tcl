@@ -28,13 +28,13 @@ set spare_bin 10.8
 # Sum the cluster's area
 set cluster_width 0
 foreach {kind master_name} [concat $spare_kinds [list tie $spare_tie]] {
-  set master($kind) [$db findMaster $master_name]
-  if {$master($kind) eq "NULL"} {
+  set spare_master($kind) [$db findMaster $master_name]
+  if {$spare_master($kind) eq "NULL"} {
     error "spares: no master $master_name"
   }
-  incr cluster_width [$master($kind) getWidth]
+  incr cluster_width [$spare_master($kind) getWidth]
 }
-set row_height [$master(tie) getHeight]
+set row_height [$spare_master(tie) getHeight]
 set cluster_area [expr {double($cluster_width) * $row_height / ($dbu * $dbu)}]
 
 # Sum standard-cell area by bin
@@ -54,14 +54,14 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set key [list [expr {min($columns - 1, max(0, ($x - [$core xMin]) / $bin))}] \
     [expr {min($rows - 1, max(0, ($y - [$core yMin]) / $bin))}]]
-  if {![info exists bin_area($key)]} {
-    set bin_area($key) 0.0
-    set bin_x($key) 0.0
-    set bin_y($key) 0.0
+  if {![info exists spare_bin_area($key)]} {
+    set spare_bin_area($key) 0.0
+    set spare_bin_x($key) 0.0
+    set spare_bin_y($key) 0.0
   }
-  set bin_area($key) [expr {$bin_area($key) + $area}]
-  set bin_x($key) [expr {$bin_x($key) + $area * $x}]
-  set bin_y($key) [expr {$bin_y($key) + $area * $y}]
+  set spare_bin_area($key) [expr {$spare_bin_area($key) + $area}]
+  set spare_bin_x($key) [expr {$spare_bin_x($key) + $area * $x}]
+  set spare_bin_y($key) [expr {$spare_bin_y($key) + $area * $y}]
   set cell_area [expr {$cell_area + $area}]
 }
 set clusters [expr {max(1, round($spare_share * $cell_area / $cluster_area))}]
@@ -77,20 +77,20 @@ if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
 # Create one cluster at a place
 # Its cells stand in one row from the left, and legalization later moves them into free sites nearby.
 proc spare_cluster {name x y} {
-  global block master spare_kinds clock_net scan_enable kept
+  global block spare_master spare_kinds clock_net scan_enable kept
 
   # Create the tie and its net
-  set tie [odb::dbInst_create $block $master(tie) ${name}_tie]
+  set tie [odb::dbInst_create $block $spare_master(tie) ${name}_tie]
   set low [odb::dbNet_create $block ${name}_low]
   [$tie findITerm L] connect $low
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
   lappend kept $tie
-  set left [expr {$x + [$master(tie) getWidth]}]
+  set left [expr {$x + [$spare_master(tie) getWidth]}]
 
   # Create the gates and the flop with every input tied low
   foreach {kind master_name} $spare_kinds {
-    set inst [odb::dbInst_create $block $master($kind) ${name}_$kind]
+    set inst [odb::dbInst_create $block $spare_master($kind) ${name}_$kind]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -107,7 +107,7 @@ proc spare_cluster {name x y} {
     if {$kind ne "flop"} {
       lappend kept $inst
     }
-    set left [expr {$left + [$master($kind) getWidth]}]
+    set left [expr {$left + [$spare_master($kind) getWidth]}]
   }
   lappend kept $low
 }
@@ -123,16 +123,16 @@ for {set row 0} {$row < $rows} {incr row} {
   for {set step 0} {$step < $columns} {incr step} {
     set column [expr {$row % 2 ? $columns - 1 - $step : $step}]
     set key [list $column $row]
-    if {![info exists bin_area($key)]} {
+    if {![info exists spare_bin_area($key)]} {
       continue
     }
-    set owed [expr {$owed + $clusters * $bin_area($key) / $cell_area}]
+    set owed [expr {$owed + $clusters * $spare_bin_area($key) / $cell_area}]
     while {$owed >= 0.5 && $placed < $clusters} {
       set owed [expr {$owed - 1.0}]
 
       # Center the cluster on the bin's cells, one row up per extra cluster in the bin
-      set x [expr {round($bin_x($key) / $bin_area($key)) - $cluster_width / 2}]
-      set y [expr {round($bin_y($key) / $bin_area($key))}]
+      set x [expr {round($spare_bin_x($key) / $spare_bin_area($key)) - $cluster_width / 2}]
+      set y [expr {round($spare_bin_y($key) / $spare_bin_area($key))}]
       set y [expr {$y + ($placed % 3) * $row_height}]
       set x [expr {min(max($x, [$core xMin]), [$core xMax] - $cluster_width)}]
       set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
@@ -174,7 +174,7 @@ dict for {lane places} $stage_flops {
     lappend centres [lindex $places [expr {(2 * $group + 1) * $count / (2 * $lane_clusters)}]]
   }
   for {set round 0} {$round < 20} {incr round} {
-    array unset sum
+    array unset spare_group
     foreach place $places {
       set best 0
       set best_distance Inf
@@ -186,21 +186,21 @@ dict for {lane places} $stage_flops {
           set best_distance $distance
         }
       }
-      lappend sum($best) $place
+      lappend spare_group($best) $place
     }
     set moved {}
     for {set group 0} {$group < $lane_clusters} {incr group} {
-      if {![info exists sum($group)]} {
+      if {![info exists spare_group($group)]} {
         lappend moved [lindex $centres $group]
         continue
       }
       set sx 0
       set sy 0
-      foreach place $sum($group) {
+      foreach place $spare_group($group) {
         incr sx [lindex $place 0]
         incr sy [lindex $place 1]
       }
-      lappend moved [list [expr {$sx / [llength $sum($group)]}] [expr {$sy / [llength $sum($group)]}]]
+      lappend moved [list [expr {$sx / [llength $spare_group($group)]}] [expr {$sy / [llength $spare_group($group)]}]]
     }
     set centres $moved
   }
