@@ -22,7 +22,7 @@ LOG_DIR := $(BUILD_DIR)/logs
 RTL_FILES := $(shell cat rtl/files.f)
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan place cts groute route eco final views views-check timing timing-routed bench function mutant-proof model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco final views views-check digest digest-check timing timing-routed bench function mutant-proof model-test xprop scan-shift power-sources early check signoff final-checks ci FORCE
 all: place
 
 # Keep a key for each stage
@@ -97,6 +97,24 @@ views-check: $(BUILD_DIR)/9_final.odb
 	grep '^views_compare: FAIL, .* at FF' $(LOG_DIR)/views_check_faults.log
 	@echo "views-check: the check failed on both faulty models, as it must"
 
+# Write the layout digest of the final DEF and GDS
+# A release records it in runs/, and an ECO starts only from a rebuilt layout with the same digest.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+digest: $(BUILD_DIR)/9_final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	$(PYTHON) scripts/layout_digest.py $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds --output $(BUILD_DIR)/reports/layout.digest
+
+# Check the digest on a moved cell and a moved wire
+# The check must fail on each copy and name only the line that changed, base for the cell and M3 for the wire.
+digest-check: digest
+	$(PYTHON) tests/cases/digest_faults.py $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/tests/digest --layer M3
+	$(PYTHON) scripts/layout_digest.py $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds --check $(BUILD_DIR)/reports/layout.digest
+	! $(PYTHON) scripts/layout_digest.py $(BUILD_DIR)/tests/digest/moved_component.def $(BUILD_DIR)/9_final.gds --check $(BUILD_DIR)/reports/layout.digest > $(LOG_DIR)/digest_moved_component.log 2>&1
+	grep -x 'layout_digest: FAIL, differs from .* in base' $(LOG_DIR)/digest_moved_component.log
+	! $(PYTHON) scripts/layout_digest.py $(BUILD_DIR)/9_final.def $(BUILD_DIR)/tests/digest/moved_wire.gds --check $(BUILD_DIR)/reports/layout.digest > $(LOG_DIR)/digest_moved_wire.log 2>&1
+	grep -x 'layout_digest: FAIL, differs from .* in M3' $(LOG_DIR)/digest_moved_wire.log
+	@echo "digest-check: the check failed on the moved cell and the moved wire, as it must"
+
 # Report SS timing of the latest database, or of TIMING_DB
 TIMING_DB ?= $(lastword $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 5_place.odb 6_cts.odb 7_groute.odb 8_route.odb 9_final.odb)))
 timing:
@@ -142,13 +160,18 @@ scan-shift: $(BUILD_DIR)/5_place.odb
 early: $(BUILD_DIR)/5_place.odb
 	signoff run signoff/bcid.toml --early $(BUILD_DIR)/5_place.odb --out $(SIGNOFF_DIR)/bcid.early -j $(NUM_THREADS)
 
-# Hold the placed design to the floorplan and scan targets
-# The check runs once more on a copy with a macro mirrored and a pin moved, where it must fail.
+# Hold the placed design to the floorplan, scan and spare-cell targets
+# The check runs once more on a copy with a macro mirrored and a pin moved, and on a copy with a spare cluster
+# removed, where it must fail.
 check: $(BUILD_DIR)/5_place.odb
 	FLOORPLAN_DB=$(BUILD_DIR)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_floorplan.txt
 	$(OPENROAD) tests/cases/floorplan_faults.tcl 2>&1 | tee $(LOG_DIR)/floorplan_faults.log
 	! FLOORPLAN_DB=$(BUILD_DIR)/tests/floorplan_faults.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_faults.log 2>&1
 	@echo "check: the floorplan check failed on the faulty copy, as it must"
+	$(OPENROAD) tests/cases/spare_faults.tcl 2>&1 | tee $(LOG_DIR)/spare_faults.log
+	! FLOORPLAN_DB=$(BUILD_DIR)/tests/spare_faults.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_spare_faults.log 2>&1
+	grep -q 'FAIL spare clusters: ' $(LOG_DIR)/check_spare_faults.log
+	@echo "check: the floorplan check failed on the copy without a spare cluster, as it must"
 
 # Run every sign-off check on the final database
 # SIGNOFF_FLAGS passes --release or --record to the command.
@@ -169,7 +192,7 @@ final-checks: $(BUILD_DIR)/9_final.odb
 	$(OPENROAD) tests/cases/clock_faults.tcl 2>&1 | tee $(LOG_DIR)/clock_faults.log
 	! DATABASE=$(BUILD_DIR)/tests/clock_faults.odb $(OPENROAD) scripts/check_clock_tree.tcl > $(LOG_DIR)/check_clock_faults.log 2>&1
 	@echo "final-checks: the clock tree check failed on the faulty copy, as it must"
-	$(MAKE) views-check timing-routed
+	$(MAKE) views-check timing-routed digest-check
 
 # Run what continuous integration needs
 ci: model-test xprop function mutant-proof place check early

@@ -101,7 +101,7 @@ Release sign-off
 ----------------
 
 The views were committed (commit 01ac0d2, then 1eae95c with the fixed
-order). Commit 1eae95c was cloned into /work/release with ``build`` linked to
+order). A clean clone of commit 1eae95c, with ``build`` linked to
 the stage cache, where ``make views NUM_THREADS=12`` rebuilt only the views
 (every stage key matched), and then ran
 ``signoff run signoff/bcid.toml --record -j 11`` alongside

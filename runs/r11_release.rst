@@ -80,7 +80,7 @@ Record sign-off and the project's checks
 ----------------------------------------
 
 The four views were written again (``make views NUM_THREADS=12``) and
-committed (1b53ade). A clean clone of 1b53ade in /work/release, with
+committed (1b53ade). A clean clone of 1b53ade, with
 ``build`` linked to the stage cache, rebuilt only the views (every stage key
 matched) and ran ``signoff run signoff/bcid.toml --out build/signoff/bcid.record
 -j 11 --record`` beside ``make final-checks NUM_THREADS=4``. The verdict
@@ -119,8 +119,8 @@ Port windows, setup at SS and hold at FF: ``in_*`` +275.4 / +9.5 ps,
 Release sign-off
 ----------------
 
-Commit 5d345b2 (the recorded ``runs/signoff.csv``) was cloned afresh into
-/work/release2, with ``build`` linked to the same stage cache, and
+Commit 5d345b2 (the recorded ``runs/signoff.csv``) was cloned afresh,
+with ``build`` linked to the same stage cache, and
 ``signoff run signoff/bcid.toml --out build/signoff/bcid -j 11 --release``
 ran alone (22 minutes)::
 
@@ -135,7 +135,7 @@ Every figure equalled its recorded value. This is release 1.0.
 
 The commit that adds the Release 1.0 section to the README (c2d196d, which
 changes only the README, doc/ and runs/ against 5d345b2) was cloned afresh
-into /work/release3 and signed off by ``make signoff NUM_THREADS=12
+and signed off by ``make signoff NUM_THREADS=12
 SIGNOFF_FLAGS=--release``, which rebuilt the views, ran sign-off with
 ``--release`` and then ``make final-checks``: SIGNOFF PASS (30 passed), and
 every project check passed again with the same figures. The tag ``v1.0``
