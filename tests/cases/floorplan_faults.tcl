@@ -39,7 +39,7 @@ set swapped 0
 set index 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_R $name] || [string match TAPCELL* $name]} continue
+  if {![string match *_ASAP7_75t_R $name] || [string match TAPCELL* $name] || [$inst isDoNotTouch]} continue
   incr index
   if {$index % 5 >= 2} continue
   set slvt [$db findMaster [string range $name 0 end-1]SL]

@@ -10,8 +10,13 @@ set block [ord::get_db_block]
 # The check must find the cluster missing against the count that placement recorded.
 set cluster spare_7
 set removed 0
+set tie_net [$block findNet ${cluster}_low]
+if {$tie_net ne "NULL"} {
+  $tie_net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[string match ${cluster}_* [$inst getName]]} {
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "${cluster}_low"} {
         $iterm disconnect
@@ -21,7 +26,6 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-set tie_net [$block findNet ${cluster}_low]
 if {$tie_net ne "NULL"} {
   odb::dbNet_destroy $tie_net
 }
