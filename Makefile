@@ -39,11 +39,11 @@ $(eval $(call stage_key,synth,flow/synth.tcl flow/platform.tcl rtl/files.f $(RTL
 $(eval $(call stage_key,floorplan,flow/floorplan.tcl flow/platform.tcl,synth))
 $(eval $(call stage_key,pdn,flow/pdn.tcl flow/platform.tcl,floorplan))
 $(eval $(call stage_key,scan,flow/scan_swap.tcl flow/platform.tcl,pdn))
-$(eval $(call stage_key,place,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/platform.tcl constraints/bcid_func.sdc,scan))
-$(eval $(call stage_key,cts,flow/cts.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,place))
-$(eval $(call stage_key,groute,flow/groute.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,cts))
+$(eval $(call stage_key,place,flow/place.tcl flow/parity_room.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/platform.tcl constraints/bcid_func.sdc,scan))
+$(eval $(call stage_key,cts,flow/cts.tcl flow/parity_room.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,place))
+$(eval $(call stage_key,groute,flow/groute.tcl flow/parity_room.tcl scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,cts))
 $(eval $(call stage_key,route,flow/droute.tcl flow/platform.tcl,groute))
-$(eval $(call stage_key,eco,flow/eco.tcl flow/eco_known_pins.txt flow/eco_repair.tcl flow/eco_swap.tcl flow/extract.tcl flow/platform.tcl constraints/bcid_func.sdc,route))
+$(eval $(call stage_key,eco,flow/eco.tcl flow/eco_known_pins.txt flow/eco_repair.tcl flow/eco_route_held.tcl flow/splice_def.py flow/eco_swap.tcl flow/extract.tcl flow/platform.tcl constraints/bcid_func.sdc,route))
 $(eval $(call stage_key,final,flow/final.tcl flow/stream_gds.py scripts/clock_report.tcl flow/platform.tcl constraints/bcid_func.sdc,eco))
 
 # Synthesize

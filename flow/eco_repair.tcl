@@ -226,6 +226,7 @@ dict for {name pins} [net_records] {
   }
 }
 puts "eco: [dict size $reroute] nets changed"
+set changed $reroute
 
 # Mark rows around new, moved and resized cells
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -279,30 +280,8 @@ foreach pin $extra_pins {
   dict set reroute [[$iterm getNet] getName] 1
 }
 
-# Destroy the wires of every signal net once a cell changed
-# Rerouting only the listed nets kept the other wires, and the router then lost the access point of a pin on an
-# untouched net in its third pass (DRT-1231) in three attempts on this layout, each time on another pin
-# (u_core_regs.lane_rdata_q[3]_reg/SE twice, g_lane[0].u_lane.s1_state_high_2[1]_reg/SI once its net was
-# rerouted too). Its first pass worked through the whole block in either case, so the router routes every net
-# again from the kept guides, which the full route of the same placement has closed without a marker.
-puts "eco: [dict size $reroute] nets changed or beside a changed cell"
-if {[dict size $reroute] > 0} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: wires of $destroyed signal nets destroyed, guides kept"
-}
-
 # Write the routed database unchanged when nothing needs repair
-if {[dict size $reroute] == 0} {
+if {![dict size $changed]} {
   global_route -end_incremental
   puts "eco: nothing to repair, writing $build_dir/8_eco.odb unchanged"
   write_db $build_dir/8_eco.odb
@@ -310,7 +289,77 @@ if {[dict size $reroute] == 0} {
   exit 0
 }
 
-# Reroute changed nets
+# Hand the changed nets to the held-wire route
+# Only the changed nets and any net left without wires lose their wires here. flow/eco.tcl routes them from this DEF in
+# a session of its own with every other wire held, and runs this script again with ECO_ROUTE=full if that fails.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "held"}]
+if {$route_mode eq "held"} {
+  set route_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[dict exists $changed [$net getName]] || ($wire eq "NULL" && $terms > 1)} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend route_nets [$net getName]
+    }
+  }
+  set file [open $build_dir/reports/eco_route_nets.txt w]
+  puts $file [join $route_nets "\n"]
+  close $file
+
+  # List dont_touch cells and nets, which a DEF does not carry
+  set file [open $build_dir/reports/eco_dont_touch.txt w]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      puts $file "inst [$inst getName]"
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      puts $file "net [$net getName]"
+    }
+  }
+  close $file
+
+  # Route the changed nets globally among the kept global routes
+  # The held-wire route follows these guides, because a global route in its own session does not see the held wires.
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+  write_guides $build_dir/8_eco_patched.guide
+
+  global_connect
+  write_def $build_dir/8_eco_patched.def
+  puts "eco: [llength $route_nets] nets to route with every other wire held, wrote $build_dir/8_eco_patched.def"
+  puts "eco: repair done in [expr {[clock seconds] - $start}] s"
+  exit 0
+}
+
+# Destroy the wires of every signal net
+# This is the fallback when the held-wire route fails. Rerouting only the listed nets with the router free to move
+# the other wires lost the access point of a pin on an untouched net in its third pass (DRT-1231) in three attempts on
+# this layout, each time on another pin (u_core_regs.lane_rdata_q[3]_reg/SE twice,
+# g_lane[0].u_lane.s1_state_high_2[1]_reg/SI once its net was rerouted too). Its first pass worked through the whole
+# block in either case, so the router routes every net again from the kept guides, which the full route of the same
+# placement has closed without a marker.
+puts "eco: [dict size $reroute] nets changed or beside a changed cell, routing every signal net again"
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed signal nets destroyed, guides kept"
+
+# Reroute every signal net from the guides
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
