@@ -14,10 +14,12 @@ read_db $build_dir/5_place.odb
 read_corner_libs {SS FF}
 set_platform_rc
 set_platform_dont_use
+source [file join [file dirname [info script]] parity_room.tcl]
 
 # Read constraints with scan paths timed
 set flow_both_modes 1
 read_sdc $func_sdc
+set_s1_setup_margin
 
 # Estimate clock wires on M5
 # The platform's clock estimate of 51 ohm/um is M2's. The tree runs on M4 to M7, near M5's 19 ohm/um.
@@ -108,6 +110,7 @@ global_connect
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_s1_setup_margin
 
 # Move late SRAMs up one level
 # An SRAM loads its buffer with 25 or 50 fF against a few on a leaf, so one over 15 ps late takes the level above.

@@ -21,6 +21,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set flow_both_modes 1
 read_sdc $func_sdc
+source [file join [file dirname [info script]] parity_room.tcl]
+set_s1_setup_margin
 
 # Keep signals on M2 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -19,6 +19,8 @@ set_platform_dont_use
 # Left free, scan_en and test_mode let placement and repair see the shift and capture paths too.
 set flow_both_modes 1
 read_checked_sdc $func_sdc
+source [file join [file dirname [info script]] parity_room.tcl]
+set_s1_setup_margin
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -72,6 +74,10 @@ set density [expr {min(0.90, $free_utilization / 100.0 + $density_margin)}]
 puts [format "place: global placement at density %.2f" $density]
 global_placement -timing_driven -routability_driven -density $density
 puts "place: global placement done at [expr {[clock seconds] - $start}] s"
+
+# Place each S1 sample register beside its pedestal register
+# flow/parity_room.tcl says why: the parity change of release 1.2 needs the pedestal read at s1_raw.
+pair_s1_registers
 
 # Add spare cells
 # They go in after global placement, so that their density follows the cells', and before stitching, so that the
