@@ -898,17 +898,32 @@ def write_cell_models(path, used):
 
 def invert_select(mapped, assignment):
     # Swap the select and its complement on every AND-OR spare of lane 0
+    # A pin reads the select when its net comes from a logic gate of the patch, directly or through spare buffers, and
+    # not from a layout net through a spare buffer.
     with open(assignment) as file:
         used = [line.split() for line in file if line.startswith("spare ")]
-    outputs = set()
+    made = {}
     for fields in used:
-        outputs.update(f"n:{item.split('=', 1)[1]}" for item in fields[5:] if item.startswith("Y="))
+        pins = dict(item.split("=", 1) for item in fields[5:])
+        if "Y" in pins:
+            made[f"n:{pins['Y']}"] = (fields[3], f"n:{pins.get('A')}")
+
+    def from_logic(net):
+        for _ in range(100):
+            if net not in made:
+                return False
+            kind, source = made[net]
+            if kind != "buffer":
+                return True
+            net = source
+        return False
+
     swapped = 0
     for fields in used:
         if fields[3] != "mux" or fields[4] != "lane=0":
             continue
         pins = mapped.netlist.cells[fields[2]][1]
-        internal = [pin for pin in ("A1", "A2", "B1", "B2") if mapped.netlist.resolve(pins[pin][0]) in outputs]
+        internal = [pin for pin in ("A1", "A2", "B1", "B2") if from_logic(mapped.netlist.resolve(pins[pin][0]))]
         if len(internal) != 2:
             fail(f"{fields[2]} reads {len(internal)} patch nets, so its select cannot be inverted")
         first, second = internal
@@ -1046,16 +1061,17 @@ def command_layout(arguments):
         fail("the proof passed a mapping with the select inverted")
     say("the proof failed on the inverted select, as it must")
 
-    # Judge the trial's timing and electrical checks from the layout script's report
-    if arguments.command == "trial":
-        with open(os.path.join(arguments.work, "report.txt")) as file:
-            verdict = re.search(r"^verdict: (\d+) changed endpoints miss setup or hold, (\d+) slew", file.read(), re.M)
-        if not verdict:
-            fail(f"no timing verdict in {arguments.work}/report.txt")
-        failing, faults = int(verdict.group(1)), int(verdict.group(2))
-        if failing or faults:
-            fail(f"the mapping is proved, but {failing} changed endpoints miss setup or hold and {faults} pins break "
-                 f"a slew or capacitance limit, see {arguments.work}/report.txt")
+    # Judge the timing and electrical checks from the layout script's report
+    # Apply is judged as the trial is, so that a database written with a known miss never passes here. Sign-off
+    # judges the routed result on its own parasitics.
+    with open(os.path.join(arguments.work, "report.txt")) as file:
+        verdict = re.search(r"^verdict: (\d+) changed endpoints miss setup or hold, (\d+) slew", file.read(), re.M)
+    if not verdict:
+        fail(f"no timing verdict in {arguments.work}/report.txt")
+    failing, faults = int(verdict.group(1)), int(verdict.group(2))
+    if failing or faults:
+        fail(f"the mapping is proved, but {failing} changed endpoints miss setup or hold and {faults} pins break "
+             f"a slew or capacitance limit, see {arguments.work}/report.txt")
     say(f"PASS, {arguments.command} mapping in {arguments.work}")
 
 
@@ -1071,7 +1087,8 @@ def main():
             command.add_argument("--database", required=True)
             command.add_argument("--parasitics", choices=["placement", "global_routing"])
             command.add_argument("--buffer-length", type=float, default=0.0,
-                                 help="buffer a patch input through a spare buffer when its net would grow this far (um)")
+                                 help="buffer a patch input through a spare buffer when its net would grow this far "
+                                      "(um); the inputs of gates shared by several registers are left to the fanout step")
         if name == "apply":
             command.add_argument("--output", required=True)
     arguments = parser.parse_args()

@@ -232,6 +232,70 @@ of every ``s1_raw`` and ``s1_pedestal`` register. Repair then leaves the
 pedestal read the 30 ps that the multiplexer and its wire take. The ECO and
 final stages and sign-off read the SDC alone and see the real slack.
 
+Release 1.1's placement (run r13)
+---------------------------------
+
+r13 builds release 1.1 with the paired registers and the S1 setup margin.
+On its placed and globally routed databases the first mapping still missed
+in lane 2, now on the select: one NAND2x1 and one INVx2 drove the select and
+its complement to ten AO22 spread over 51 um (x 56 to 107), and the NAND2
+alone took 176 ps at placement. The layout step of ``eco/map_patch.tcl``
+therefore builds, for every lane, 24 candidate structures for the gates that
+serve more than one register (clones of the gate for one to four groups of
+registers by place, far groups through spare buffers, the inverter's and
+the AO22's loads split, the base inputs taken through a spare buffer beside
+their driver) and the eight pin orders of the AO22. It keeps each lane's
+best worst slack, counted over the lane's endpoints and over every base path
+through its patch inputs. Apply now judges timing as the trial does, and
+fails on a known miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Setup SS, placement, first / fanout-aware
+     - Setup SS, global route, first / fanout-aware
+     - Hold FF, global route, fanout-aware
+     - Structure kept at global route
+   * - 0
+     - +94.7 / +96.4 ps
+     - +50.8 / +52.8 ps
+     - +52.7 ps
+     - one copy
+   * - 1
+     - +56.9 / +98.1 ps
+     - +47.2 / +53.7 ps
+     - +43.1 ps
+     - one copy, NAND2 split in two
+   * - 2
+     - -38.8 / +78.3 ps
+     - -69.7 / +20.6 ps
+     - +38.7 ps
+     - two groups, buffered inputs
+   * - 3
+     - +76.9 / +78.9 ps
+     - +43.6 / +43.6 ps
+     - +57.7 ps
+     - one copy
+
+The first mapping at global route also left five slew or capacitance faults;
+the fanout-aware one leaves none. It uses 53 spares in 25 clusters at global
+route (40 AO22, 6 NAND2, 5 inverters, 2 buffers), against 48 before. The
+select nets are now at most 15.2 um of pin box with 11 pins. The longest
+new net is lane 2's buffered parity check (``eco_parity_input_2_1``, 105.8
+um of pin box), which runs from a buffer beside its XOR2 at x 3.6 to the two
+NAND2 copies, because both its drivers stand in the west of the lane and its
+registers in the east. The proof passes and still fails on the inverted
+select. Design-wide setup at SS stays at -6.3 ps before and after the patch,
+on a base path that the patch does not touch.
+
+Lane 2 now binds on its pedestal read (``s0_channel[0]_reg``, the pedestal
+select tree, ``spare_99_mux_b``, ``s1_raw[4]``), which had +50.1 ps at
+``s1_pedestal[4]`` before the patch; the AO22 and its wire take about 30 ps
+of it. Every grouped candidate reaches about the same +20 ps. On this
+estimate the search itself reads 0.7 to 7.8 ps better than the full
+estimate that gives the verdict, for a reason not found.
+
 Not checked
 -----------
 
