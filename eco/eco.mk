@@ -66,3 +66,62 @@ eco-equiv: eco-synth
 # Check the design and bench of the copy
 eco-bench: eco-copy
 	signoff run signoff/bcid_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/bcid_eco.bench -j $(NUM_THREADS)
+
+# Metal-only layout of the change on the released final database
+# The held-wire route runs at a fixed thread count, as every layout stage does, so that a rebuild gives the same
+# wires. Its check runs in ECO_PARALLEL sessions side by side, whose number changes no wire.
+ECO_THREADS := 3
+ECO_START_DIGEST ?= runs/release_1.1.digest
+ECO_TOP_LAYERS ?= M3 M4 M5 M6 M7
+ECO_PARALLEL ?= 3
+ECO_LAYOUT_SCRIPTS = eco/layout.py eco/route_guides.tcl eco/check_held.tcl eco/routed_database.tcl eco/map_patch.py \
+	eco/map_patch.tcl flow/eco_route_held.tcl flow/splice_def.py flow/final.tcl flow/stream_gds.py flow/platform.tcl \
+	scripts/layout_digest.py scripts/clock_report.tcl constraints/bcid_func.sdc
+
+.PHONY: eco-layout eco-faults
+
+# Keep a key of the layout's scripts and the start's record
+$(ECO_KEY_DIR)/layout.key: FORCE
+	@mkdir -p $(ECO_KEY_DIR)
+	@test -f $(ECO_START_DIGEST) || { echo "eco-layout: no layout digest of the start at $(ECO_START_DIGEST)"; exit 1; }
+	@{ echo "layout threads=$(ECO_THREADS) top layers=$(ECO_TOP_LAYERS)"; sha256sum $(ECO_LAYOUT_SCRIPTS) $(ECO_START_DIGEST); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: eco layout inputs changed"; fi
+
+# Check the start, map the patch onto spares, route the changed nets and write the final layout
+$(ECO_DIR)/9_final.odb: $(ECO_KEY_DIR)/layout.key $(BUILD_DIR)/9_final.odb $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v
+	@mkdir -p $(ECO_DIR)/logs
+	$(PYTHON) eco/layout.py --base $(BUILD_DIR) --eco $(ECO_DIR) --record $(ECO_START_DIGEST) --threads $(ECO_THREADS) \
+	  --top-layers "$(ECO_TOP_LAYERS)" --parallel $(ECO_PARALLEL) 2>&1 | tee $(ECO_DIR)/logs/layout.log
+
+# Write the ECO's hand-off views, one session a corner
+eco-layout: $(ECO_DIR)/9_final.odb
+	for corner in SS TT FF; do BUILD_DIR=$(ECO_DIR) CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 \
+	  | tee $(ECO_DIR)/logs/views_$$corner.log; done
+
+# Stop the ECO on a start with a moved cell and on one with a moved wire
+# Each faulty start is the released build with one file replaced, and eco/layout.py must stop at its start check,
+# naming the line that differs, before it writes a patched database.
+ECO_FAULT_DIR := $(ECO_DIR)/tests/start
+eco-faults: $(BUILD_DIR)/9_final.odb $(ECO_DIR)/1_synth.v
+	rm -rf $(ECO_FAULT_DIR)
+	$(PYTHON) tests/cases/digest_faults.py $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final.gds $(ECO_FAULT_DIR) --layer M3
+	for fault in moved_component moved_wire; do \
+	  mkdir -p $(ECO_FAULT_DIR)/$$fault/base $(ECO_FAULT_DIR)/$$fault/eco; \
+	  for name in 9_final.odb 9_final.def 9_final.gds 1_synth.v; do ln -s $(abspath $(BUILD_DIR))/$$name $(ECO_FAULT_DIR)/$$fault/base; done; \
+	  ln -s $(abspath $(ECO_DIR))/1_synth.v $(ECO_FAULT_DIR)/$$fault/eco; \
+	done
+	ln -sf $(abspath $(ECO_FAULT_DIR))/moved_component.def $(ECO_FAULT_DIR)/moved_component/base/9_final.def
+	ln -sf $(abspath $(ECO_FAULT_DIR))/moved_wire.gds $(ECO_FAULT_DIR)/moved_wire/base/9_final.gds
+	for fault in moved_component moved_wire; do \
+	  echo "eco-faults: eco/layout.py on the start with the $$fault"; \
+	  if $(PYTHON) eco/layout.py --base $(ECO_FAULT_DIR)/$$fault/base --eco $(ECO_FAULT_DIR)/$$fault/eco \
+	      --record $(ECO_START_DIGEST) > $(ECO_FAULT_DIR)/$$fault.log 2>&1; then \
+	    echo "eco-faults: eco/layout.py passed the start with the $$fault"; exit 1; \
+	  fi; \
+	  if test -e $(ECO_FAULT_DIR)/$$fault/eco/8_patched.odb; then \
+	    echo "eco-faults: eco/layout.py patched the start with the $$fault"; exit 1; \
+	  fi; \
+	done
+	grep -x 'eco-layout: FAIL, start .* differs from .* (base), stopped before patching' $(ECO_FAULT_DIR)/moved_component.log
+	grep -x 'eco-layout: FAIL, start .* differs from .* (M3), stopped before patching' $(ECO_FAULT_DIR)/moved_wire.log
+	@echo "eco-faults: the ECO stopped before patching on the moved cell and on the moved wire, as it must"

@@ -1,4 +1,4 @@
-include = ["signoff/bcid_eco.limits.toml"]
+include = ["signoff/bcid_eco.limits.toml", "signoff/bcid_power.toml"]
 
 # eco/eco.mk writes the design description of the patched copy (make eco-copy)
 design = "$build/design.json"
@@ -8,9 +8,19 @@ patience = 3
 
 [vars]
 build = "build/eco"
+base = "build/bcid"
 
 [files]
 synth = "$build/1_synth.v"
+odb = "$build/9_final.odb"
+gds = "$build/9_final.gds"
+
+# metal-only change on release 1.1's final database (eco/layout.py, make eco-layout)
+[frozen]
+start = "$base/9_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the parity change of release 1.2 rewires spare cells that release 1.1 already carries and routes only the nets whose pins changed, with every other wire held; signals stay on M2 to M7, so the supply mesh above them is as released"
 
 # scan ports in the functional mode, at the budgets of the other ports of each chain's clock
 [[timing.port]]
@@ -87,3 +97,29 @@ reason = "the state register only takes the five codes of the scan sequence, so 
 what = "unread_input"
 names = ["reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register of the map has bits 31:30 (the widest, a coefficient set, uses 29:0), so writes ignore them as the interface specification states"
+
+# no cell may be added, removed, resized or moved by a metal-only change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# hand-off views of the ECO written by flow/views.tcl (make eco-layout) and committed under eco/views/
+[[rebuilt]]
+committed = "eco/views/bcid.lef"
+built = "$build/views/bcid.lef"
+
+[[rebuilt]]
+committed = "eco/views/bcid_*.lib"
+built = "$build/views/bcid_*.lib"
