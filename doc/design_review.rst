@@ -232,3 +232,81 @@ set back to four lanes.
        ignore writes.
      - ``+test=selection``, ``+test=regmap``,
        ``test_register_fields_and_unmapped_addresses``
+
+Spare cells and the first metal-only change
+-------------------------------------------
+
+Release 1.1 adds spare cells, and release 1.2 makes the first functional
+change on the metal layers alone. The plan for both was checked from the
+requirements, the plan and release 1.0 as built, across ordinary operation,
+limits, mode changes and the budgets. The cases below come from that check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Channel 5's sample at crossing k fails parity and its pedestal 100 is
+       stored in its place. At k + 1 the pedestal is rewritten to 20, so the
+       stored tap reads +80, walks through the filter and is tagged as a
+       pulse. A substitute that reads zero in the history cannot be kept,
+       because the history word has no spare bit.
+     - high
+     - The substitute is the pedestal as read when the sample arrives,
+       stored as a raw sample. After a rewrite it reads as the old pedestal
+       minus the new one, like any stored sample, and the specification and
+       the model say so.
+     - ``+test=parity`` (its rewrite segment) and
+       ``test_parity_error_stores_pedestal_as_read``, both in
+       ``eco/parity_bench.patch``
+   * - E2
+     - The patch is a 10-bit two-way multiplexer per lane, 40 AND-OR gates.
+       An even grid with one such gate per cluster leaves about five clusters
+       in each lane's input band, so the patch pulls gates from 30 to 40 um
+       away in other lanes and uses up the die's multiplexers.
+     - high
+     - Each cluster holds two AND-OR gates, the clusters follow the cell
+       density, and each lane gets six more clusters at its link-word
+       registers. The patch is mapped onto release 1.1's placement before
+       1.1 is released.
+     - ``runs/r12_trial_mapping.rst`` (trial mappings on r12, the
+       paired-register run and release 1.1's placement)
+   * - E3
+     - Changing ``rtl/`` in place makes a clean ``make`` synthesize the parity
+       logic into the base, so the ECO has nothing to patch, and release 1.1
+       can no longer be rebuilt or signed off.
+     - high
+     - The base's RTL, scripts, configuration and views stay at release 1.1.
+       The change is a patch in ``eco/`` that ``make`` applies to a copy,
+       with its own sign-off configuration that includes the same limits and
+       a ``[frozen]`` table.
+     - ``make eco-copy`` (stops when a patch touches ``flow/``) and
+       ``signoff/bcid_eco.toml``
+   * - E4
+     - A rebuild of release 1.1 at another thread count gives other wires,
+       and an ECO on it still passes ``[frozen]``, because the start is the
+       same run's rebuild, while the masks made for 1.1 differ.
+     - medium
+     - ``make`` runs every layout stage at 12 threads, each release records
+       a digest of its base and metal layers in ``runs/``, and the ECO stops
+       when the rebuilt start differs from the record.
+     - ``runs/release_1.0.digest``, ``make digest-check`` and
+       ``tests/cases/digest_faults.py``; ``make eco-faults`` stops the ECO
+       before its patch on a moved cell and a moved wire
+       (run so far on a stand-in start, r13's global route)
+   * - E5
+     - If the route that holds the other wires fails, the only fallback is a
+       full reroute, which in r10 pushed one net's far pins to 323.7 ps
+       against the 320 ps limit at FF, and the ECO may add no buffer to split
+       the net.
+     - medium
+     - A full reroute stays allowed as the fallback, with slew repaired only
+       by spare buffers and checked at FF on the new wires before release.
+     - open: ``eco/layout.py`` stops with its reason when the held-wire
+       route fails, and the full reroute with spare-buffer slew repair is
+       not yet written

@@ -304,6 +304,74 @@ final netlist).
 Shift runs at 100 MHz in the ``shift`` mode, with 5 ns budgets on every scan
 port.
 
+Spare cells
+-----------
+
+From release 1.1 the block carries spare cells, so that a late functional
+change can be made on the metal layers alone. Each cluster holds the cells
+below, with every input tied low through its own tie cell and every output
+open. The gates are LVT, like the lane datapath, because a metal-only change
+cannot swap Vt later. The gates and ties are marked dont_touch. The flop is
+left free, because the tree builder refuses a dont_touch sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - inversion, select of a multiplexer
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - repeater, slew repair
+   * - nand, nor
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - two-input logic
+   * - mux_a, mux_b
+     - ``AO22x1_ASAP7_75t_L``
+     - AND-OR, or a two-way multiplexer with an inverter
+   * - xor
+     - ``XOR2x2_ASAP7_75t_L``
+     - parity and compare
+   * - hold
+     - ``HB1xp67_ASAP7_75t_L``
+     - hold delay
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - a new register bit
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - holds the cluster's inputs low
+
+Placement adds the clusters after global placement (``flow/spares.tcl``). Most
+of them follow the cell density: the core is cut into 10.8 um bins, and each
+bin is owed its share of clusters by placed cell area, so that the lanes'
+datapath gets more than the open areas. Each lane gets six more clusters at
+the points where its S1 link-word registers (sample, pedestal, channel,
+crossing, valid and parity error) gather, because a change to the handling
+of a link word lands there. The spare flops are clocked from the ungated
+``clk`` tree, with D tied low and SE on ``scan_en``, and the scan stitch puts
+them on the core chains like any other flop.
+
+Release 1.1's placement (run r13) holds 107 clusters: 83 by density and 24
+at the link-word registers, 1,070 cells and 127.9 um2, which is 1.29% of the
+standard-cell area. 90.2% of the cells stand within 10 um of a cluster, and
+the farthest 33.9 um from one. Each lane's ``s1_raw`` register is placed one
+row above its ``s1_pedestal`` register, so that a change in front of the
+sample register finds the pedestal read and a cluster within about 15 um.
+
+To use a spare, move its inputs from the cluster's tie net to the new logic,
+connect its output to the pin that changes, and route only the nets whose
+pins changed. No cell is added, moved or resized, so the base layers stay as
+they are. A spare flop keeps its clock and its place in the scan chain: a
+change rewires only its D input and takes its QN output, which also goes on
+feeding the next flop's scan input. A changed register that needs a gated
+clock cannot use a spare flop. ``scripts/check_floorplan.tcl`` counts the
+clusters by kind and region and reports how many spare cells a change has
+used.
+
 SRAM views
 ----------
 

@@ -121,3 +121,22 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 0 / 0; ECO passes 20,882 ... 0
      - 73,701, 10,614
+   * - r12 (``r12_trial_mapping.rst``)
+     - 4
+     - spare clusters added; detailed route stopped with the session in its
+       fifth pass (3 markers), trial mapping at placement and global route
+     - +9.2 (global route)
+     - 
+     - +11.9 (global route)
+     - 0
+     - 31, 3, 3 in the third to fifth passes
+     - 1,070 spare cells, 53.73% placed
+   * - exp (``r12_trial_mapping.rst``)
+     - 4
+     - r12 with the S1 registers paired, 3 threads, to global route
+     - +10.2 (global route)
+     - 
+     - +10.5 (global route)
+     - 0
+     - 
+     - 1,070 spare cells, 53.73% placed
