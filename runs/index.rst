@@ -140,3 +140,13 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 
      - 1,070 spare cells, 53.73% placed
+   * - r13 (``r13_release_1_1.rst``)
+     - 4
+     - release 1.1 from a clean checkout: detailed route, ECO hold repair,
+       held-wire route stopped with the session in its third round
+     - +12.5 (ECO extraction)
+     - 0
+     - +3.7 before the ECO's repair, +8.1 after (ECO extraction)
+     - 0
+     - 0; held-wire rounds 7, 6 markers in the check
+     - 69,643 placed, 74,920 with the tree and repair

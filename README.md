@@ -18,7 +18,8 @@ of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-**r11** (`runs/r11_release.rst`) is the released layout, release 1.0. Its
+**r11** (`runs/r11_release.rst`) is the released and signed-off layout,
+release 1.0; release 1.1 is being built (see Releases 1.1 and 1.2). Its
 stages were built by `make eco final NUM_THREADS=12` at commit 4cb1a5f on
 r09's routed database (synthesis to detailed route at commit 0ca5770; `rtl/`
 at the freeze, f69da56): the ECO splits the two nets near the slew limit,
@@ -97,6 +98,25 @@ repeats at a fixed thread count, so use 12 to get the released layout. A
 rebuild from an empty build folder has not been run for r11; for r08 a
 second clean checkout repeated the sign-off in one pass.
 
+## Releases 1.1 and 1.2
+
+Release 1.1 adds spare cells to the layout, so that a late functional change
+can be made on the metal layers alone, and release 1.2 is the first such
+change: a sample whose link word fails odd parity is replaced by its
+channel's pedestal (doc/specification.rst, section Parity errors). The
+limits are release 1.0's, and the die stays 202.5 x 135.0 um.
+
+| Item | State |
+|---|---|
+| Spare clusters after global placement, by cell density and at each lane's link-word registers | in the flow (`flow/spares.tcl`); r13: 107 clusters, 1,070 cells, 1.29% of the cell area; `make check` counts them by kind and region and fails on a copy without a cluster |
+| Layout stages at one thread count | `LAYOUT_THREADS := 12` in the Makefile |
+| Digest of base and metal layers | `runs/release_1.0.digest`, `make digest-check`, failing on a moved cell and a moved wire (`tests/cases/digest_faults.py`); release 1.1's digest waits for its final layout |
+| ECO route that holds every other wire | `flow/eco.tcl` routes only the changed nets and falls back to the full reroute; on r11's repair 10.1 minutes against 161.5 (`runs/r11_held_route.rst`) |
+| Trial mapping of the parity patch on 1.1's placement | every lane meets setup at SS and hold at FF at global route, lane 2 with +20.6 ps (`runs/r12_trial_mapping.rst`) |
+| Parity change as a patch | `eco/parity_rtl.patch`, `eco/parity_bench.patch`, applied to a copy by `make eco-copy`; the ECO bench passes (`make eco-bench`) |
+| Release 1.1 | not released. r13, a clean clone of ad2e25d with an empty build folder, routed clean (0 markers, 266 minutes) and its ECO repaired hold with 11 buffers (+12.5 ps setup, +8.1 ps hold on the flow's extraction) and handed 22 changed nets to the held-wire route, whose check after each round still found markers against other signal nets (7, then 6) when the session ended in its third round; the final stage, views, sign-off, record and release runs have not run (`runs/r13_release_1_1.rst`) |
+| Metal-only ECO of release 1.2 (`make eco-layout`) and its sign-off configuration | written: start check against the release digest (`make eco-faults` stops it on a moved cell and a moved wire, run on a stand-in start), spare mapping, held-wire route in batches, final stage and views into `build/eco`; `signoff/bcid_eco.toml` has `[frozen]` on 1.1's final database and goals of zero added, removed, resized and moved cells. Not yet run on a routed database, and the full-reroute fallback with spare-buffer slew repair (review case E5) is not written. Release 1.2 waits for release 1.1 |
+
 ## RTL freeze
 
 The RTL is frozen at commit f69da56; `rtl/` has not changed since, and r08
@@ -115,14 +135,16 @@ named in its commit message.
   two-cell path into the SRAM's 50 ps hold requirement read 15 ps better at
   global route than after routing. The ECO therefore repairs hold on the
   routed database to +8 ps; the reroute took 0.4 ps of that in r11.
-- The ECO converges only by routing every signal wire again from the kept
-  guides (r11: 161 minutes, markers 20,882 to 0; r10: 151 minutes), so an
-  ECO changes the metal of the whole block. The incremental reroute that
-  keeps unchanged wires did not converge in three attempts (r08, r09, r10):
-  each stopped with DRT-1231 on an untouched scan pin of an SDFHx1
-  (`u_core_regs.lane_rdata_q[3]_reg/SE` twice,
-  `g_lane[0].u_lane.s1_state_high_2[1]_reg/SI` once that net was rerouted
-  too), and its markers stayed near 1,850 in the third pass.
+- The ECO now routes only the changed nets, with every other net held as
+  special wiring, and splices them back (`runs/r11_held_route.rst`: r11's
+  repair in 10.1 minutes, the other 74,332 nets' wiring unchanged). It falls
+  back to routing every signal wire again from the kept guides (161 minutes
+  in r11). The incremental reroute in which the router could move other
+  wires had stopped three times with DRT-1231 on untouched scan pins (r08,
+  r09, r10). Sign-off has not yet been run on a layout whose ECO used the
+  held route. On r13 the check after each round still found markers between
+  the rerouted nets and other signal nets (7 after the first round, 6 after
+  the second), for a cause not yet found (`runs/r13_release_1_1.rst`).
 - The ECO judges slew on the old wires before its reroute. It splits nets
   of eight or more loads with a pin above 90% of the limit; smaller nets
   are left, so a later ECO could still see a net cross the limit after the
