@@ -105,8 +105,8 @@ Six nets went into a second round::
 
 The router left no marker in its own count, and the check again found
 markers between the rerouted nets and other signal nets (``net5467``,
-``net4355``, ``_009573_``). The third round ended the same way, with six
-nets for the fourth and last, so the held route is not converging on this
+``net4355``, ``_009573_``). The third round found 8 markers on six
+nets, left for the fourth and last, so the held route is not converging on this
 repair. The fourth round was running when the session ended, which stopped
 the run; after it the ECO falls back to the full reroute. The cause is not found. One candidate is that a
 rerouted net leaves the 10 um windows around its pins, where the held

@@ -114,7 +114,7 @@ limits are release 1.0's, and the die stays 202.5 x 135.0 um.
 | ECO route that holds every other wire | `flow/eco.tcl` routes only the changed nets and falls back to the full reroute; on r11's repair 10.1 minutes against 161.5 (`runs/r11_held_route.rst`) |
 | Trial mapping of the parity patch on 1.1's placement | every lane meets setup at SS and hold at FF at global route, lane 2 with +20.6 ps (`runs/r12_trial_mapping.rst`) |
 | Parity change as a patch | `eco/parity_rtl.patch`, `eco/parity_bench.patch`, applied to a copy by `make eco-copy`; the ECO bench passes (`make eco-bench`) |
-| Release 1.1 | not released. r13, a clean clone of ad2e25d with an empty build folder, routed clean (0 markers, 266 minutes) and its ECO repaired hold with 11 buffers (+12.5 ps setup, +8.1 ps hold on the flow's extraction) and handed 22 changed nets to the held-wire route, whose check after each round still found markers against other signal nets (7, then 6 and 6) when the session ended in its fourth and last round, after which the ECO falls back to the full reroute; the final stage, views, sign-off, record and release runs have not run (`runs/r13_release_1_1.rst`) |
+| Release 1.1 | not released. r13, a clean clone of ad2e25d with an empty build folder, routed clean (0 markers, 266 minutes) and its ECO repaired hold with 11 buffers (+12.5 ps setup, +8.1 ps hold on the flow's extraction) and handed 22 changed nets to the held-wire route, whose check after each round still found markers against other signal nets (7, 6 and 8 in three rounds) when the session ended in its fourth and last round, after which the ECO falls back to the full reroute; the final stage, views, sign-off, record and release runs have not run (`runs/r13_release_1_1.rst`) |
 | Metal-only ECO of release 1.2 (`make eco-layout`) and its sign-off configuration | written: start check against the release digest (`make eco-faults` stops it on a moved cell and a moved wire, run on a stand-in start), spare mapping, held-wire route in batches, final stage and views into `build/eco`; `signoff/bcid_eco.toml` has `[frozen]` on 1.1's final database and goals of zero added, removed, resized and moved cells. Not yet run on a routed database, and the full-reroute fallback with spare-buffer slew repair (review case E5) is not written. Release 1.2 waits for release 1.1 |
 
 ## RTL freeze
@@ -143,8 +143,8 @@ named in its commit message.
   wires had stopped three times with DRT-1231 on untouched scan pins (r08,
   r09, r10). Sign-off has not yet been run on a layout whose ECO used the
   held route. On r13 the check after each round still found markers between
-  the rerouted nets and other signal nets (7 after the first round, then 6
-  on each of the next two), so it is not converging, for a cause not yet found (`runs/r13_release_1_1.rst`).
+  the rerouted nets and other signal nets (7, 6 and 8 after the first three
+  rounds), so it is not converging, for a cause not yet found (`runs/r13_release_1_1.rst`).
 - The ECO judges slew on the old wires before its reroute. It splits nets
   of eight or more loads with a pin above 90% of the limit; smaller nets
   are left, so a later ECO could still see a net cross the limit after the
