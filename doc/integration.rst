@@ -242,10 +242,15 @@ Resets
 
 Each clock domain has an asynchronous active-low reset, ``rst_n`` for ``clk``
 and ``ctl_rst_n`` for ``ctl_clk``. Each enters a two-flop synchronizer and then
-acts synchronously, so assertion and release take effect two ``clk`` or
-``ctl_clk`` edges after the pin changes (three within the synchronizer's setup
-window), and the clock must run during reset. All registers reset to 0, and
-you must program the block again after a core reset.
+acts synchronously. The flops of a domain are cleared at the third rising
+edge of its clock after the pin falls (the fourth when the fall lands in the
+synchronizer's setup window), so a result on ``out_*``, or ``reg_ack`` and
+``reg_rdata``, before that edge is still delivered, and ``out_valid``,
+``reg_ack`` and ``reg_rdata`` are 0 after it. The flops leave reset at the
+same edge after the pin rises. The clock must run during reset, ``rst_n`` must
+stay low for at least three rising edges of ``clk`` and ``ctl_rst_n`` for at
+least four of ``ctl_clk``. All registers reset to 0, and you must program the
+block again after a core reset.
 
 .. list-table::
    :header-rows: 1

@@ -204,8 +204,13 @@ after the rising edge.
      - 5 ns each way
 
 The inputs are driven by ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF.
-``rst_n`` and ``ctl_rst_n`` may change at any time. Each must stay low for at
-least three rising edges of its clock, with the clock running.
+``rst_n`` and ``ctl_rst_n`` may change at any time, with their clocks
+running. ``rst_n`` must stay low for at least three rising edges of ``clk``,
+and ``ctl_rst_n`` for at least four rising edges of ``ctl_clk``. The control
+reset needs the fourth edge because its ``clk`` copy has a synchronizer of its
+own. After a shorter pulse that copy can be released before the control domain
+has seen the reset, and the core then makes an access that the reset should
+have cancelled.
 
 Sample stream
 -------------
@@ -456,10 +461,10 @@ Histogram counts
      - R
      - 0 after the sweep
 
-The counts of the four lanes lie at 0x8000 to 0x8FFF. A histogram read uses
-the lane's histogram port and does not clear the count. Channel fields 24 to
-31 within a lane and the addresses from 0x9000 up are unmapped and do not use
-the port.
+The counts lie at 0x8000 to 0x8000 + 0x400 · ``LANES`` − 1 (0x8FFF at four
+lanes). A histogram read uses the lane's histogram port and does not clear the
+count. Channel fields 24 to 31 within a lane and the addresses above the
+counts are unmapped and do not use the port.
 
 Where requests meet
 -------------------
@@ -468,8 +473,9 @@ A register read returns the value held before any write in the same cycle.
 The table gives the outcome of the other cases in which two requests meet on
 one register, word or port. From the ports, a configuration write lands in a
 cycle between the rise of ``reg_req`` and the rise of ``reg_ack``, so a sample
-captured before ``reg_req`` rises uses the old value, a sample captured after
-``reg_ack`` rises uses the new one, and a sample in between may use either.
+captured before ``reg_req`` rises uses the old value in every stage, its search
+steps included, a sample captured after ``reg_ack`` rises uses the new one, and
+a sample in between may use either.
 
 .. list-table::
    :header-rows: 1
@@ -493,8 +499,9 @@ captured before ``reg_req`` rises uses the old value, a sample captured after
    * - threshold, shift or boundary write while samples are in flight
      - Each sample uses the shift as it stands in its S5 cycle and the
        threshold in its S6 cycle. Each search step uses the boundary as it
-       stands in the cycle of its read, so a pulse in flight may see old and
-       new boundaries in different steps.
+       stands in the cycle of its read, so a pulse captured between the rise
+       of ``reg_req`` and the rise of ``reg_ack`` may see old and new
+       boundaries in different steps.
    * - register-port histogram read and a read-modify-write or a selection
        read-and-clear of the same word
      - The port is locked for each pair, so the read returns the count from
@@ -515,7 +522,9 @@ captured before ``reg_req`` rises uses the old value, a sample captured after
        stream can fill the FIFO, so neither case occurs.
    * - period write while a scan runs or a scan request is kept
      - The running scan completes, and so does a kept request. The count
-       restarts from 0 with the new period, and a period of 0 stops it.
+       restarts from 0 with the new period, and a period of 0 stops it. A
+       period write that lands in the cycle in which the count reaches the
+       old period still requests that scan.
    * - minimum count write during a scan
      - Each channel's update uses the minimum as it stands at that update.
    * - sample with a parity error and a channel index of 24 or more
@@ -527,9 +536,11 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The core reset takes effect two or three ``clk`` edges after ``rst_n`` falls.
-The samples in flight are lost without a result, ``out_valid`` goes to 0, and
-all ``clk`` registers go to 0 except the core-side acknowledge and read
+The core reset clears the ``clk`` registers at the third rising ``clk`` edge
+after ``rst_n`` falls, or the fourth when the fall lands in the synchronizer's
+setup window. A result on the outputs before that edge is still delivered, and
+``out_valid`` is 0 after it. The samples in flight are lost without a result,
+and all ``clk`` registers go to 0 except the core-side acknowledge and read
 data of the register port. After the release the sweep runs for 256 cycles.
 The control domain keeps working throughout.
 
@@ -548,8 +559,11 @@ The control domain keeps working throughout.
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~
 
-``reg_ack`` and ``reg_rdata`` go to 0 two or three ``ctl_clk`` edges after
-``ctl_rst_n`` falls, and ``reg_req`` is ignored until the reset is released.
+The control reset clears the ``ctl_clk`` registers at the third rising
+``ctl_clk`` edge after ``ctl_rst_n`` falls, or the fourth when the fall lands
+in the synchronizer's setup window. ``reg_ack`` and ``reg_rdata`` as they
+stand before that edge are still delivered, and both are 0 after it.
+``reg_req`` is ignored until the reset is released.
 The synchronized copy in ``clk`` clears the core acknowledge and read data and
 cancels any access that has not been acknowledged, and no access is made for
 a cancelled request. The lanes, histograms, selection unit and configuration
@@ -586,9 +600,9 @@ First access after each reset
    * - register request in the first cycle after ``rst_n`` rises
      - Held until the sweep ends, then made and acknowledged normally.
    * - register request in the first cycle after ``ctl_rst_n`` rises
-     - Captured when the control domain leaves reset, two or three
-       ``ctl_clk`` edges after ``ctl_rst_n`` rises, then made and
-       acknowledged normally. The ``clk`` copy of the control reset has been
+     - Captured when the control domain leaves reset, at the third rising
+       ``ctl_clk`` edge after ``ctl_rst_n`` rises (the fourth within the
+       synchronizer's setup window), then made and acknowledged normally. The ``clk`` copy of the control reset has been
        released by then.
    * - sample in the first cycle after ``ctl_rst_n`` rises
      - Accepted as usual, because the lanes were not in reset.

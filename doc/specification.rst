@@ -93,9 +93,12 @@ Each domain has an asynchronous active-low reset, ``rst_n`` for ``clk``
 and ``ctl_rst_n`` for ``ctl_clk``. Each reset enters a two-flop synchronizer
 (``bcid_reset_sync``), and the synchronized reset acts synchronously on the
 flops of its domain, because no ASAP7 scan flop has an asynchronous reset.
-Assertion and release therefore both take effect two edges (three when the
-input changes within the synchronizer's setup window) after the pin changes,
-and the clock must run during reset. The clock gates are held open while
+The flops of the domain are therefore cleared at the third rising edge after
+the pin falls (the fourth when the fall lands within the synchronizer's setup
+window), and a value that an output register held before that edge is still
+delivered at it. In the same way the third rising edge after the pin rises
+(the fourth within the setup window) is the first at which the flops leave
+reset. The clock must run during reset. The clock gates are held open while
 their domain's synchronized reset is asserted, so that gated registers
 (register file, pedestals, phase indices) are reset as well. All registers
 reset to 0.
