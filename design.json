@@ -63,7 +63,8 @@
       "+test=reset_ctl",
       "+test=selection",
       "+test=regmap",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=lock"
     ],
     "timescale": "1ns/1ps"
   },

@@ -43,12 +43,21 @@ Plan
    * - R2
      - The ratio unit took p = s[m−1], a tail sample, while f[m−1] peaks with
        the pulse on the centre tap (sample m−3). Then 8·s[m−3] > p and each
-       isolated pulse was rejected as pileup.
+       isolated pulse was rejected as pileup. Taking p = s[m−3] instead holds
+       only while the channel's coefficient set matches its pulses. With a set
+       of another phase the filtered maximum falls one visit off the peak: from
+       index 0 a pulse of bin 17 tags one visit late, its rising sample becomes
+       the pileup sample and every pulse is rejected, and from index 31 a
+       pulse of bin 13 tags one visit early and counts in bin 31. Neither
+       channel ever leaves its index.
      - high
-     - p = s[m−3], a = s[m−4], b = s[m−2]. The pileup test on s[m−5] is made
-       on the previous visit and kept in a flag per channel. The tag's
-       meaning is stated.
-     - ``+test=phases``, ``+test=pileup``
+     - The pulse is placed on the largest of s[m−4], s[m−3] and s[m−2], with
+       a and b its neighbours and the pileup sample two visits before it. The
+       values that need s[m−5] and s[m−6] are made by the two visits before
+       and stored in the history word. The tag's meaning is stated.
+     - ``+test=phases``, ``+test=pileup``, ``+test=lock``,
+       ``test_phases_lock_in_two_scans``,
+       ``test_pulse_is_placed_on_largest_sample``
    * - R3
      - After reset the RAMs hold power-up contents and gated register-file
        words keep theirs, because their gates open only on a write. The first

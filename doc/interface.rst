@@ -494,8 +494,8 @@ a sample in between may use either.
    * - pedestal or phase-index write while samples of that channel are in
        flight
      - Each sample uses the pedestal and phase index read in its S1, for all
-       five taps and for the coefficient set. The pileup flag uses the
-       pedestal read by the visit that computes it.
+       five taps and for the coefficient set. A pileup flag and the kept
+       sample s[m−5] use the pedestal read by the visit that computes them.
    * - threshold, shift or boundary write while samples are in flight
      - Each sample uses the shift as it stands in its S5 cycle and the
        threshold in its S6 cycle. Each search step uses the boundary as it

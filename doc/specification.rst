@@ -195,12 +195,13 @@ sample captured at edge e0 is loaded at edge e0 + k.
        all five samples, coefficient set ``phase_q`` read from the register
        file into ``coef_q``
    * - S3
-     - five 6 × 11 bit signed products
+     - five 6 × 11 bit signed products, ratio samples clamped and the peak
+       sample chosen
    * - S4
      - sum of the five products into a 20-bit signed register
    * - S5
-     - f = sum arithmetically shifted right by the lane's shift, history RAM
-       write, per-channel flops written
+     - f = sum arithmetically shifted right by the lane's shift, f[m] > f[m−1]
+       for the next visit, history RAM write, per-channel flops written
    * - S6
      - peak decision and energy, start of the ratio unit
    * - S7
@@ -252,22 +253,27 @@ a channel needs. The word written by visit m is read by visit m + 1.
      - r[m−4]
    * - 51:40
      - f[m−1], bits 11:0
-   * - 63:52
-     - f[m−2], bits 11:0
+   * - 61:52
+     - s[m−5] clamped to 0 to 1023
+   * - 62
+     - pileup flag 8·s[m−5] > s[m−3]
+   * - 63
+     - pileup flag 8·s[m−6] > s[m−4]
 
 Raw samples are stored, so a pedestal change applies to all five taps from
-the first sample that reads the new value. The upper 8 bits of f[m−1] and
-f[m−2] (bits 19:12) sit in flops of the channel beside the pedestal (10 bits)
-and the phase index (5 bits). The channel also keeps the phase index of its
-previous visit (5 bits), the pileup flag and the ``filled`` flag, 38 flops per
-channel and 912 per lane.
+the first sample that reads the new value. The upper 8 bits of f[m−1] (bits
+19:12) sit in flops of the channel beside the pedestal (10 bits) and the phase
+index (5 bits). The peak decision needs f[m−2] only for f[m−1] > f[m−2], so
+visit m−1 makes that comparison and the channel keeps its result as the
+``rising`` flag. The channel also keeps the phase index of its previous visit
+(5 bits) and the ``filled`` flag, 30 flops per channel and 720 per lane.
 
 Samples of one channel can follow each other closely, because the channel
 order within a crossing is free and the last channel of one crossing can be
 the first of the next. A sample reads the channel's state in S1 and S2, and
 the state is written in S5, so an older sample of the same channel can still
 be in flight for spacings of one to four cycles. Each per-channel value that
-a sample reads and writes back (history word, upper f bits, pileup flag,
+a sample reads and writes back (history word, upper f bits, ``rising``,
 previous phase index and ``filled``) is then taken from the newest in-flight
 sample of the channel. The raw sample is forwarded into S2 and the filtered
 value into the history write and the peak decision. With this forwarding the
@@ -284,10 +290,11 @@ sample r[m], and f[m−1] and f[m−2] are both taken as f[m]. The history word 
 the flops are then written as on any visit, and ``filled`` is set. Because the
 filtered value does not rise, the first two visits of a channel cannot tag, and
 a stream that starts after configuration shows no false pulse from the zeroed
-history. The pileup flag written on the first visit is computed from the
-filled history in the same way. Both of its samples are then r[m], so the flag
-is set when the first sample is above its pedestal, and a pulse tagged on the
-third visit, which is centred on a filled sample, is then rejected as pileup.
+history. The pileup flag and the sample written on the first visit are
+computed from the filled history in the same way. Both samples of the flag are
+then r[m], so it is set when the first sample is above its pedestal. A pulse
+tagged on the third visit has filled samples at s[m−4] to s[m−2], so it is
+placed on s[m−3] and rejected as pileup by that flag.
 
 Peak finder and energy
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -318,13 +325,28 @@ current index.
 Ratio unit and pileup
 ~~~~~~~~~~~~~~~~~~~~~
 
-A tagged pulse takes three pedestal-subtracted samples from the history of
-visit m, each clamped to 0 to 1023: the peak p = s[m−3], a = s[m−4] before it
-and b = s[m−2] after it. The pulse is rejected as pileup when 8·s[m−5] > p,
-with s[m−5] clamped in the same way. The sample s[m−5] has left the history
-word by visit m, so the comparison is made on visit m−1, where s[m−5] and
-s[m−3] are history samples 4 and 2, with the pedestal read by visit m−1. The
-result is kept in the channel's pileup flag.
+A tagged pulse is placed on the largest of the pedestal-subtracted samples
+s[m−4], s[m−3] and s[m−2], each clamped to 0 to 1023. With a coefficient set
+that matches the pulse, the filtered maximum lies two visits after the peak
+sample and the peak is s[m−3]. A set of another phase can move the filtered
+maximum one visit off, and then the peak is s[m−4] or s[m−2]. The peak sample
+P is chosen as follows:
+
+* P = m−4 when s[m−4] > s[m−3] and s[m−4] ≥ s[m−2],
+* otherwise P = m−2 when s[m−2] > s[m−3],
+* otherwise P = m−3.
+
+The ratio unit takes the peak p = s[P], a = s[P−1] before it and b = s[P+1]
+after it. The pulse is rejected as pileup when 8·s[P−2] > p, with s[P−2]
+clamped in the same way.
+
+The samples s[m−5] and s[m−6] have left the raw samples of the history word
+by visit m, so the values that need them are computed by the earlier visits
+of the channel and stored in the history word. Visit m−1 computes
+8·s[m−5] > s[m−3] (history samples 4 and 2 of that visit) and stores the
+clamped s[m−5] beside it, both with the pedestal read by visit m−1. Visit m−2
+computed 8·s[m−6] > s[m−4] in the same way, and visit m−1 stores that flag
+again. The test for P = m−2, 8·s[m−4] > s[m−2], is made by visit m itself.
 
 An accepted pulse is placed in a bin by a binary search over the 31 boundaries
 B1 to B31 (8 bits unsigned):
@@ -471,9 +493,9 @@ Pulse with a + b = 0
 
 Negative samples
    A sample below its pedestal gives a negative s, which the filter uses as a
-   signed value. The ratio unit and the pileup test clamp p, a, b and s[m−5]
-   to 0. The energy clamps f[m−1] to 0, although a tagged f[m−1] is always
-   above the threshold and therefore positive.
+   signed value. The peak choice, the ratio unit and the pileup test clamp
+   their samples to 0. The energy clamps f[m−1] to 0, although a tagged
+   f[m−1] is always above the threshold and therefore positive.
 
 Channel index 24 or more
    The sample is dropped with no result, no RAM access and no flop write, and

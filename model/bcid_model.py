@@ -91,6 +91,9 @@ class Result:
     value: int = 0
     pileup: int = 0
     bin: int = -1
+    peak: int = 0
+    before: int = 0
+    after: int = 0
 
 
 @dataclass
@@ -100,6 +103,8 @@ class ChannelState:
     before_previous: int = 0
     filled: bool = False
     pileup: bool = False
+    older_pileup: bool = False
+    kept_sample: int = 0
     previous_phase: int = 0
 
 
@@ -151,18 +156,32 @@ class Lane:
         energy = clamp(previous, 0, ENERGY_MAX) if tag else 0
         result = Result(channel, crossing, int(tag), energy, out_phase, value)
 
-        # Bin an accepted pulse
+        # Place the pulse on the largest of s[m-4], s[m-3] and s[m-2]
+        # The flags for P = m-3 and P = m-4 and the sample s[m-5] were made by the two visits
+        # before, with the pedestal that those visits read.
         clamped = [clamp(s, 0, ENERGY_MAX) for s in subtracted]
+        early, centre, late = clamped[4], clamped[3], clamped[2]
+        if early > centre and early >= late:
+            before, peak, after, pileup = state.kept_sample, early, centre, state.older_pileup
+        elif late > centre:
+            before, peak, after, pileup = centre, late, clamped[1], 8 * early > late
+        else:
+            before, peak, after, pileup = early, centre, late, state.pileup
+
+        # Bin an accepted pulse
         if tag:
-            result.pileup = int(state.pileup)
-            if not state.pileup:
-                result.bin = ratio_bin(clamped[4], clamped[2], registers.boundaries)
+            result.peak, result.before, result.after = peak, before, after
+            result.pileup = int(pileup)
+            if not pileup:
+                result.bin = ratio_bin(before, after, registers.boundaries)
                 self.pulses.append((channel, result.bin))
                 count = self.histogram[channel][result.bin]
                 self.histogram[channel][result.bin] = min(count + 1, COUNT_MAX)
 
         # Write the channel state back
+        state.older_pileup = state.pileup
         state.pileup = 8 * clamped[4] > clamped[2]
+        state.kept_sample = clamped[4]
         state.history = raw[:4]
         state.before_previous = previous
         state.previous = value

@@ -286,8 +286,14 @@ def program_phases(case, phases):
                 case.write(lane_address(lane, PHASE_OFFSET + channel), phases[lane][channel])
 
 
+# Two equal taps two visits apart tag a lone sample twice, once as s[m-2] and once as s[m-4]. The
+# samples two visits before it are low, so neither tag is pileup, and a channel with a sample on
+# every fourth visit counts a pulse on every second visit, the most that the peak rule allows.
+DOUBLE_TAP = [0, 16, 0, 16, 0]
+
+
 def double_hump_set(generator):
-    """A set that tags every second visit of an on, off, on, off stream on its off centre."""
+    """A set with large taps c1 and c3, which tags a sample on every fourth visit twice."""
     return [generator.randint(-4, 3), generator.randint(20, 31), generator.randint(-4, 3),
             generator.randint(20, 31), generator.randint(-4, 3)]
 
@@ -317,7 +323,7 @@ def case_workload():
     for j in range(1, BINS):
         case.write(BOUNDARY_BASE + j - 1, 64 + 4 * j)
     for lane in range(LANES):
-        case.write(lane_address(lane, THRESHOLD_OFFSET), 60 + 20 * lane)
+        case.write(lane_address(lane, THRESHOLD_OFFSET), 40 + 10 * lane)
         case.write(lane_address(lane, SHIFT_OFFSET), 5 + lane % 2)
     pedestals = [[generator.randint(8, 120) for _ in range(CHANNELS)] for _ in range(LANES)]
     phases = [[generator.randrange(BINS) for _ in range(CHANNELS)] for _ in range(LANES)]
@@ -328,17 +334,18 @@ def case_workload():
     case.write(MINIMUM_ADDRESS, COUNT_MAX)
     case.write(PERIOD_ADDRESS, 1500)
 
+    # Pulse every channel on every fourth crossing, which its set counts twice
     crossings = 200
     streams = []
     for lane in range(LANES):
-        on_parity = [generator.randrange(2) for _ in range(CHANNELS)]
+        on_phase = [generator.randrange(4) for _ in range(CHANNELS)]
         levels = {}
         for channel in range(CHANNELS):
             for crossing in range(crossings):
-                if crossing % 2 == on_parity[channel]:
+                if crossing % 4 == on_phase[channel]:
                     level = pedestals[lane][channel] + generator.randint(200, 600)
                 else:
-                    level = pedestals[lane][channel] - generator.randint(0, 3)
+                    level = pedestals[lane][channel] + generator.randint(-3, 20)
                 levels[channel, crossing] = min(1023, max(0, level))
         orders = random_orders(generator, crossings)
         bad = {(generator.randrange(CHANNELS), generator.randrange(crossings)) for _ in range(12)}
@@ -584,12 +591,15 @@ def case_pileup():
         counted = sum(case.block.lanes[centre_lane].histogram[channel])
         assert counted == expected_counts[channel], (channel, counted)
 
-    # Read every count that was hit
+    # Read every count that was hit, and each empty bin that a rejected pulse would have counted in
     case.note("readout")
+    boundaries = case.block.registers.boundaries
     for lane in range(LANES):
+        rejected = {(result.channel, ratio_bin(result.before, result.after, boundaries))
+                    for result in case.results[lane] if result.tag and result.pileup}
         for channel in range(CHANNELS):
             counts = case.block.lanes[lane].histogram[channel]
-            for bin_number in [b for b in range(BINS) if counts[b]]:
+            for bin_number in [b for b in range(BINS) if counts[b] or (channel, b) in rejected]:
                 case.read(histogram_address(lane, channel, bin_number))
 
     # Raise the pedestal between the visit that computes the flag and the visit that uses it
@@ -619,9 +629,8 @@ def case_saturate():
 
     # Large pulse of design review case S1: the tag falls on the true peak
     large = [8, 20, 31, 20, 8]
-    on_off = [0, 16, 0, 0, 0]
     case.write(COEFFICIENT_BASE + 1, pack_coefficients(large))
-    case.write(COEFFICIENT_BASE + 0, pack_coefficients(on_off))
+    case.write(COEFFICIENT_BASE + 0, pack_coefficients(DOUBLE_TAP))
     for j in range(1, BINS):
         case.write(BOUNDARY_BASE + j - 1, 8 * j)
     pedestal = 20
@@ -647,15 +656,15 @@ def case_saturate():
     # Warm channel 9 up for pulses on every second visit
     period = []
     for position in range(RATE_LIMIT):
-        period.append(Visit(9, pedestal + (500 if position % 2 == 0 else 0)))
+        period.append(Visit(9, pedestal + (500 if position % 4 == 0 else 0)))
     period += [None, None]
-    warmup = [Visit(9, pedestal + 500, 1), Visit(9, pedestal), None, None] + period
+    warmup = [Visit(9, pedestal + 500, 1)] + [Visit(9, pedestal)] * 3 + [None, None] + period
     pulses_per_period = RATE_LIMIT // 2
     case.note("warm up")
     case.traffic([warmup] * LANES)
 
     # Push a count of each field past bit 14 and saturate the last, one boundary table at a time
-    # Every pulse has a = b, so it lands in the highest bin whose boundary is at most 128. With the
+    # Every pulse has a = b = 0, so it lands in the highest bin whose boundary is at most 128. With the
     # selection stopped, nothing clears the counts.
     parity_lane, error_lane = 1, LANES - 1
     bad_parity = [visit._replace(good=False) if visit else None for visit in period]
@@ -904,8 +913,8 @@ def case_reset_core():
         result = probe.visit(channel, base + 700, parity_bit(base + 700), 1, case.block.registers)
         kept, made = case.block.lanes[lane].state[channel], probe.state[channel]
         assert not result.tag and made.history != kept.history
-        assert (made.filled, made.pileup, made.previous_phase, made.previous >> 12, made.before_previous >> 12) == \
-            (kept.filled, kept.pileup, kept.previous_phase, kept.previous >> 12, kept.before_previous >> 12)
+        assert (made.filled, made.previous_phase, made.previous >> 12, made.previous > made.before_previous) == \
+            (kept.filled, kept.previous_phase, kept.previous >> 12, kept.previous > kept.before_previous)
         probes.append(probe)
     case.test_mode_traffic([spaced([base + 700]) for base in bases])
 
@@ -919,28 +928,32 @@ def case_reset_core():
 
 
 def backlog_streams(case, crossings, pairs_from):
-    """Every channel tags in the same crossings; from pairs_from on, each crossing visits twelve
-    channels twice, which keeps the FIFO at its deepest."""
+    """Every channel has a pulse on every fourth visit, which the double tap counts twice, and all
+    tag in the same crossings; from pairs_from on, each crossing visits twelve channels twice, which
+    keeps the FIFO at its deepest. The two samples beside a pulse vary, so that its bin varies."""
     streams = []
     for _ in range(LANES):
         stream = []
-        on = [True] * CHANNELS
+        visits = [0] * CHANNELS
         for crossing in range(crossings):
             order = list(range(CHANNELS))
             case.random.shuffle(order)
             if crossing >= pairs_from:
                 order = [order[position // 2] for position in range(CHANNELS)]
             for position, channel in enumerate(order):
-                level = 300 + 20 * ((channel + crossing) % 7) if on[channel] else 0
+                peak = 300 + 20 * ((channel + crossing) % 7)
+                after = 10 * ((channel + 2 * crossing) % 11)
+                before = 10 * ((3 * channel + crossing) % 13)
+                level = (peak, after, 0, before)[visits[channel] % 4]
                 stream.append(Visit(channel, level, int(position == 0)))
-                on[channel] = not on[channel]
+                visits[channel] += 1
             stream += [None, None]
         streams.append(stream)
     return streams
 
 
 def backlog_configuration(case):
-    case.write(COEFFICIENT_BASE, pack_coefficients([0, 16, 0, 0, 0]))
+    case.write(COEFFICIENT_BASE, pack_coefficients(DOUBLE_TAP))
     for j in range(1, BINS):
         case.write(BOUNDARY_BASE + j - 1, 8 * j)
     for lane in range(LANES):
@@ -951,7 +964,7 @@ def backlog_configuration(case):
 def backlog_profile(case, stream):
     """FIFO occupancy of lane 0 by stimulus line, taking a pulse to enter the FIFO as its sample is driven."""
     block = Block()
-    block.write(COEFFICIENT_BASE, pack_coefficients([0, 16, 0, 0, 0]))
+    block.write(COEFFICIENT_BASE, pack_coefficients(DOUBLE_TAP))
     block.write(lane_address(0, THRESHOLD_OFFSET), 10)
     block.write(lane_address(0, SHIFT_OFFSET), 4)
     arrivals = []
@@ -1021,10 +1034,9 @@ def case_selection():
     generator = case.random
     case.note("selection")
     case.wait_init()
-    case.write(COEFFICIENT_BASE, pack_coefficients([0, 16, 0, 0, 0]))
-    for k in range(1, BINS):
-        case.write(COEFFICIENT_BASE + k, pack_coefficients([0, 16, 0, 0, 0]))
-    boundaries = [8 * j for j in range(1, 13)] + [128] + [160 + 5 * (j - 14) for j in range(14, BINS)]
+    for k in range(BINS):
+        case.write(COEFFICIENT_BASE + k, pack_coefficients(DOUBLE_TAP))
+    boundaries = [2 * j for j in range(1, 13)] + [128] + [224 + j for j in range(14, BINS)]
     for j, boundary in enumerate(boundaries, start=1):
         case.write(BOUNDARY_BASE + j - 1, boundary)
     for lane in range(LANES):
@@ -1036,12 +1048,14 @@ def case_selection():
     case.write(MINIMUM_ADDRESS, 1)
 
     # Pulses of a channel alternate between bins 13 and 12 of one word, every second crossing
-    first_size, second_size = 550, 450
+    # The double tap places them on the first 560 with a = 70 and b = 560 (ratio 227.6 of 256) and on
+    # the second with a = 560 and b = 62 (25.5). Neither is pileup, because 8 * 62 and 8 * 70 are at most 560.
+    levels = (560, 560, 62, 70)
     orders = random_orders(generator, 4)
 
     def block_stream(start):
-        return crossing_stream(lambda channel, crossing: (first_size, 0, second_size, 0)[(start + crossing) % 4],
-                               4, lambda crossing: orders[crossing])
+        return crossing_stream(lambda channel, crossing: levels[(start + crossing) % 4], 4,
+                               lambda crossing: orders[crossing])
     warmup = [block_stream(0) for _ in range(LANES)]
     periodic = [block_stream(0) for _ in range(LANES)]
     case.op(PHASE_FREE, 1)
@@ -1202,6 +1216,99 @@ def case_fifo():
     return case
 
 
+# Phase lock with matched sets
+
+LOCK_BOUNDARIES = (105, 107, 110, 112, 114, 117, 120, 122, 125, 128, 132, 135, 138, 142, 146, 150,
+                   154, 159, 163, 168, 173, 178, 183, 189, 195, 200, 206, 212, 218, 224, 230)
+LOCK_PEDESTAL = 50
+LOCK_PULSES = {
+    17: (50, 404, 749, 606, 375, 212, 124, 82, 63, 55, 52, 51),
+    13: (50, 484, 749, 576, 350, 198, 117, 78, 61, 55, 52, 51),
+}
+LOCK_START = {17: 0, 13: 31}
+LOCK_PEAK = 2
+
+
+def lock_shape(t):
+    """Unit pulse with its peak of 1 at t = 2 crossings."""
+    if t <= 0.3:
+        return 0.0
+    u = (t - 0.3) / 1.7
+    return u * u * math.exp(2 - 2 * u)
+
+
+def lock_coefficients(k):
+    """Set k, matched to a pulse of phase bin k, c0 on the newest sample."""
+    delay = 0.5 - (k + 0.5) / BINS
+    return [round(31 * lock_shape(4 - j + delay)) for j in range(5)]
+
+
+def lock_bin(lane, channel):
+    return 17 if (lane + channel) % 2 == 0 else 13
+
+
+def program_lock(target):
+    """Write the lock configuration through target.write, which a Case and a Block both have."""
+    for k in range(BINS):
+        target.write(COEFFICIENT_BASE + k, pack_coefficients(lock_coefficients(k)))
+    for j, boundary in enumerate(LOCK_BOUNDARIES, start=1):
+        target.write(BOUNDARY_BASE + j - 1, boundary)
+    for lane in range(LANES):
+        target.write(lane_address(lane, THRESHOLD_OFFSET), 400)
+        target.write(lane_address(lane, SHIFT_OFFSET), 5)
+        for channel in range(CHANNELS):
+            target.write(lane_address(lane, PEDESTAL_OFFSET + channel), LOCK_PEDESTAL)
+            start = LOCK_START[lock_bin(lane, channel)]
+            if start:
+                target.write(lane_address(lane, PHASE_OFFSET + channel), start)
+
+
+def lock_streams(generator, crossings):
+    """Every channel repeats its pulse every 12 crossings, in a new channel order each crossing."""
+    streams = []
+    for lane in range(LANES):
+        orders = random_orders(generator, crossings)
+
+        def raw_of(channel, crossing, lane=lane):
+            return LOCK_PULSES[lock_bin(lane, channel)][crossing % 12]
+
+        streams.append(crossing_stream(raw_of, crossings, lambda crossing, orders=orders: orders[crossing]))
+    return streams
+
+
+def case_lock():
+    case = Case("lock", 11)
+    case.note("lock")
+    case.wait_init()
+    program_lock(case)
+
+    # Bin one round of pulses and move to the fullest bin, twice
+    for scan in (1, 2):
+        case.note(f"pulses {scan}")
+        case.traffic(lock_streams(case.random, 12))
+        case.sync()
+        case.note(f"scan {scan}")
+        case.scan_once()
+    for lane in range(LANES):
+        for channel in range(CHANNELS):
+            assert case.block.lanes[lane].phase[channel] == lock_bin(lane, channel), (lane, channel)
+            case.read(lane_address(lane, PHASE_OFFSET + channel))
+
+    # Locked channels tag three visits after the peak sample and count in their own bin
+    case.note("locked")
+    case.traffic(lock_streams(case.random, 12))
+    case.sync()
+    for lane in range(LANES):
+        tagged = [result for result in case.results[lane] if result.tag]
+        assert len(tagged) == CHANNELS, (lane, len(tagged))
+        for result in tagged:
+            assert result.bin == lock_bin(lane, result.channel) and result.phase == result.bin, (lane, result)
+        positions = [position for position, result in enumerate(case.results[lane]) if result.tag]
+        assert all(position // CHANNELS == LOCK_PEAK + 3 for position in positions), (lane, positions)
+        case.read(histogram_address(lane, 0, lock_bin(lane, 0)))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "forwarding": case_forwarding,
@@ -1213,6 +1320,7 @@ CASES = {
     "selection": case_selection,
     "regmap": case_regmap,
     "fifo": case_fifo,
+    "lock": case_lock,
 }
 
 

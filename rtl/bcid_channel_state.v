@@ -6,14 +6,12 @@ module bcid_channel_state (
     input  wire [4:0] read_channel,
     output wire       read_filled,
     output wire [7:0] read_high_1,
-    output wire [7:0] read_high_2,
-    output wire       read_pileup,
+    output wire       read_rising,
     output wire [4:0] read_phase_1,
     input  wire       write,
     input  wire [4:0] write_channel,
     input  wire [7:0] write_high_1,
-    input  wire [7:0] write_high_2,
-    input  wire       write_pileup,
+    input  wire       write_rising,
     input  wire [4:0] write_phase_1
 );
 
@@ -22,14 +20,14 @@ module bcid_channel_state (
   genvar channel;
 
   // State words
-  // Fields: filled, upper bits of f[m-1] and f[m-2], pileup flag, phase index of the last visit.
-  wire [22:0] state_word [0:CHANNELS-1];
+  // Fields: filled, upper bits of f[m-1], f[m-1] > f[m-2], phase index of the last visit.
+  wire [14:0] state_word [0:CHANNELS-1];
 
   generate
     for (channel = 0; channel < CHANNELS; channel = channel + 1) begin : g_channel
       localparam [4:0] INDEX = channel;
       wire       gated_clk;
-      reg [22:0] value;
+      reg [14:0] value;
 
       bcid_clock_gate u_gate (
           .clk        (clk),
@@ -40,9 +38,9 @@ module bcid_channel_state (
 
       always @(posedge gated_clk) begin
         if (rst)
-          value <= 23'd0;
+          value <= 15'd0;
         else
-          value <= {1'b1, write_high_1, write_high_2, write_pileup, write_phase_1};
+          value <= {1'b1, write_high_1, write_rising, write_phase_1};
       end
 
       assign state_word[channel] = value;
@@ -50,6 +48,6 @@ module bcid_channel_state (
   endgenerate
 
   // State of the sample's channel
-  assign {read_filled, read_high_1, read_high_2, read_pileup, read_phase_1} = state_word[read_channel];
+  assign {read_filled, read_high_1, read_rising, read_phase_1} = state_word[read_channel];
 
 endmodule

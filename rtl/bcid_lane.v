@@ -55,8 +55,7 @@ module bcid_lane (
   reg        [3:0]  s1_ahead;
   reg               s1_state_filled;
   reg        [7:0]  s1_state_high_1;
-  reg        [7:0]  s1_state_high_2;
-  reg               s1_state_pileup;
+  reg               s1_state_rising;
   reg        [4:0]  s1_state_phase;
 
   // S2 samples
@@ -72,8 +71,10 @@ module bcid_lane (
   reg signed [10:0] s2_signal_3;
   reg signed [10:0] s2_signal_4;
   reg signed [19:0] s2_filtered_1;
-  reg signed [19:0] s2_filtered_2;
+  reg               s2_rising;
   reg               s2_pileup;
+  reg               s2_pileup_late;
+  reg        [9:0]  s2_kept;
   reg        [2:0]  s2_ahead;
   reg               s2_first;
   (* keep *) reg [29:0] coef_q;
@@ -91,9 +92,14 @@ module bcid_lane (
   reg signed [16:0] s3_product_3;
   reg signed [16:0] s3_product_4;
   reg signed [19:0] s3_filtered_1;
-  reg signed [19:0] s3_filtered_2;
+  reg               s3_rising;
   reg               s3_pileup;
+  reg               s3_pileup_late;
+  reg        [9:0]  s3_kept;
   reg               s3_pileup_next;
+  reg        [9:0]  s3_kept_next;
+  reg               s3_late;
+  reg               s3_early;
   reg        [9:0]  s3_sample_a;
   reg        [9:0]  s3_sample_b;
   reg        [1:0]  s3_ahead;
@@ -108,9 +114,14 @@ module bcid_lane (
   reg        [39:0] s4_word;
   reg signed [19:0] s4_sum;
   reg signed [19:0] s4_filtered_1;
-  reg signed [19:0] s4_filtered_2;
+  reg               s4_rising;
   reg               s4_pileup;
+  reg               s4_pileup_late;
+  reg        [9:0]  s4_kept;
   reg               s4_pileup_next;
+  reg        [9:0]  s4_kept_next;
+  reg               s4_late;
+  reg               s4_early;
   reg        [9:0]  s4_sample_a;
   reg        [9:0]  s4_sample_b;
   reg               s4_ahead;
@@ -125,9 +136,12 @@ module bcid_lane (
   reg        [39:0] s5_word;
   reg signed [19:0] s5_filtered_0;
   reg signed [19:0] s5_filtered_1;
-  reg signed [19:0] s5_filtered_2;
+  reg               s5_rising;
+  reg               s5_rising_next;
   reg               s5_pileup;
   reg               s5_pileup_next;
+  reg        [9:0]  s5_kept_next;
+  reg               s5_rejected;
   reg        [9:0]  s5_sample_a;
   reg        [9:0]  s5_sample_b;
 
@@ -151,8 +165,7 @@ module bcid_lane (
   // Channel state
   wire              state_filled;
   wire       [7:0]  state_high_1;
-  wire       [7:0]  state_high_2;
-  wire              state_pileup;
+  wire              state_rising;
   wire       [4:0]  state_phase;
 
   // History RAM
@@ -201,8 +214,7 @@ module bcid_lane (
     s1_ahead <= ahead;
     s1_state_filled <= state_filled;
     s1_state_high_1 <= state_high_1;
-    s1_state_high_2 <= state_high_2;
-    s1_state_pileup <= state_pileup;
+    s1_state_rising <= state_rising;
     s1_state_phase <= state_phase;
   end
 
@@ -234,10 +246,10 @@ module bcid_lane (
                        phase_q;
 
   // S2 register
-  // The filtered values and the pileup flag come from the RAM and the state flops, or from S5
-  // when the sample four ahead is there. Nearer samples have not computed them yet, so S3, S4
-  // and S5 take them over when that sample reaches S5. The nearest sample passes S5 last, so
-  // its values are the ones that stay.
+  // The last filtered value, the rising flag, the pileup flags and the kept sample come from the
+  // RAM and the state flops, or from S5 when the sample four ahead is there. Nearer samples have
+  // not computed them yet, so S3, S4 and S5 take them over when that sample reaches S5. The
+  // nearest sample passes S5 last, so its values are the ones that stay.
   always @(posedge clk) begin
     if (rst)
       s2_valid <= 1'b0;
@@ -257,12 +269,16 @@ module bcid_lane (
     // Take over from the sample four ahead, now in S5
     if (s1_ahead[3]) begin
       s2_filtered_1 <= s5_filtered_0;
-      s2_filtered_2 <= s5_filtered_1;
+      s2_rising <= s5_rising_next;
       s2_pileup <= s5_pileup_next;
+      s2_pileup_late <= s5_pileup;
+      s2_kept <= s5_kept_next;
     end else begin
       s2_filtered_1 <= {s1_state_high_1, history_data[51:40]};
-      s2_filtered_2 <= {s1_state_high_2, history_data[63:52]};
-      s2_pileup <= s1_state_pileup;
+      s2_rising <= s1_state_rising;
+      s2_pileup <= history_data[62];
+      s2_pileup_late <= history_data[63];
+      s2_kept <= history_data[61:52];
     end
     s2_ahead <= s1_ahead[2:0];
     s2_first <= ~s1_state_filled & ~|s1_ahead;
@@ -270,11 +286,20 @@ module bcid_lane (
   end
 
   // Clamp the ratio samples
-  // a = s[m-4] and b = s[m-2] serve this visit's pulse, and the same pair gives the next
-  // visit's pileup flag, 8 s[m-5] > s[m-3].
-  wire [9:0] sample_a = s2_signal_4[10] ? 10'd0 : s2_signal_4[9:0];
-  wire [9:0] sample_b = s2_signal_2[10] ? 10'd0 : s2_signal_2[9:0];
-  wire       pileup_next = {sample_a, 3'd0} > {3'd0, sample_b};
+  wire [9:0] sample_1 = s2_signal_1[10] ? 10'd0 : s2_signal_1[9:0];
+  wire [9:0] sample_2 = s2_signal_2[10] ? 10'd0 : s2_signal_2[9:0];
+  wire [9:0] sample_3 = s2_signal_3[10] ? 10'd0 : s2_signal_3[9:0];
+  wire [9:0] sample_4 = s2_signal_4[10] ? 10'd0 : s2_signal_4[9:0];
+
+  // Find the peak sample
+  // The peak is s[m-3] unless a neighbour is larger. On s[m-4] (late) the a sample s[m-5] and
+  // the pileup flag come from the earlier visits through the channel state. On s[m-2] (early)
+  // the flag is 8 s[m-4] > s[m-2], which is also the next visit's flag for s[m-3].
+  wire       late = (sample_4 > sample_3) & (sample_4 >= sample_2);
+  wire       early = ~late & (sample_2 > sample_3);
+  wire [9:0] sample_a = early ? sample_3 : sample_4;
+  wire [9:0] sample_b = late ? sample_3 : early ? sample_1 : sample_2;
+  wire       pileup_next = {sample_4, 3'd0} > {3'd0, sample_2};
 
   // S3 register
   always @(posedge clk) begin
@@ -296,14 +321,21 @@ module bcid_lane (
     // Take over from the sample three ahead, now in S5
     if (s2_ahead[2]) begin
       s3_filtered_1 <= s5_filtered_0;
-      s3_filtered_2 <= s5_filtered_1;
+      s3_rising <= s5_rising_next;
       s3_pileup <= s5_pileup_next;
+      s3_pileup_late <= s5_pileup;
+      s3_kept <= s5_kept_next;
     end else begin
       s3_filtered_1 <= s2_filtered_1;
-      s3_filtered_2 <= s2_filtered_2;
+      s3_rising <= s2_rising;
       s3_pileup <= s2_pileup;
+      s3_pileup_late <= s2_pileup_late;
+      s3_kept <= s2_kept;
     end
     s3_pileup_next <= pileup_next;
+    s3_kept_next <= sample_4;
+    s3_late <= late;
+    s3_early <= early;
     s3_sample_a <= sample_a;
     s3_sample_b <= sample_b;
     s3_ahead <= s2_ahead[1:0];
@@ -334,14 +366,21 @@ module bcid_lane (
     // Take over from the sample two ahead, now in S5
     if (s3_ahead[1]) begin
       s4_filtered_1 <= s5_filtered_0;
-      s4_filtered_2 <= s5_filtered_1;
+      s4_rising <= s5_rising_next;
       s4_pileup <= s5_pileup_next;
+      s4_pileup_late <= s5_pileup;
+      s4_kept <= s5_kept_next;
     end else begin
       s4_filtered_1 <= s3_filtered_1;
-      s4_filtered_2 <= s3_filtered_2;
+      s4_rising <= s3_rising;
       s4_pileup <= s3_pileup;
+      s4_pileup_late <= s3_pileup_late;
+      s4_kept <= s3_kept;
     end
     s4_pileup_next <= s3_pileup_next;
+    s4_kept_next <= s3_kept_next;
+    s4_late <= s3_late;
+    s4_early <= s3_early;
     s4_sample_a <= s3_sample_a;
     s4_sample_b <= s3_sample_b;
     s4_ahead <= s3_ahead[0];
@@ -351,21 +390,32 @@ module bcid_lane (
   // Scale the sum
   wire signed [19:0] filtered_0 = s4_sum >>> shift;
 
-  // Resolve the filtered values of the last two visits
-  // The sample one ahead is now in S5 and gives them. On a channel's first visit both are
-  // taken as this visit's value, so that visit cannot tag.
-  wire signed [19:0] filtered_1 = s4_ahead ? s5_filtered_0 :
-                                  s4_first ? filtered_0 :
-                                  s4_filtered_1;
-  wire signed [19:0] filtered_2 = s4_ahead ? s5_filtered_1 :
-                                  s4_first ? filtered_0 :
-                                  s4_filtered_2;
+  // Resolve the last visit's filtered value and rising flag
+  // The sample one ahead is now in S5 and gives them. On a channel's first visit f[m-1] and
+  // f[m-2] are taken as f[m], so the flag is clear and that visit cannot tag.
+  wire signed [19:0] last_filtered = s4_ahead ? s5_filtered_0 : s4_filtered_1;
+  wire signed [19:0] filtered_1 = s4_first ? filtered_0 : last_filtered;
+  wire               rising = s4_ahead ? s5_rising_next : ~s4_first & s4_rising;
+
+  // Compare f[m] with f[m-1] for the next visit's peak decision
+  wire               rising_next = ~s4_first & (filtered_0 > last_filtered);
+
+  // Resolve the pileup flags and the kept sample
   wire               pileup = s4_ahead ? s5_pileup_next : s4_pileup;
+  wire               pileup_late = s4_ahead ? s5_pileup : s4_pileup_late;
+  wire        [9:0]  kept = s4_ahead ? s5_kept_next : s4_kept;
+
+  // Take the pileup flag and the a sample of the peak
+  wire               rejected = s4_late ? pileup_late :
+                                s4_early ? s4_pileup_next :
+                                pileup;
+  wire        [9:0]  peak_a = s4_late ? kept : s4_sample_a;
 
   // Write the history word, or zeros during the initialization sweep
   wire        history_write = init_active | s4_valid;
   wire [5:0]  history_addr = init_active ? init_addr[5:0] : {1'b0, s4_channel};
-  wire [63:0] history_word = init_active ? 64'd0 : {filtered_1[11:0], filtered_0[11:0], s4_word};
+  wire [63:0] history_word = init_active ? 64'd0 :
+                             {pileup, s4_pileup_next, s4_kept_next, filtered_0[11:0], s4_word};
 
   // S5 register
   always @(posedge clk) begin
@@ -380,18 +430,20 @@ module bcid_lane (
     s5_word <= s4_word;
     s5_filtered_0 <= filtered_0;
     s5_filtered_1 <= filtered_1;
-    s5_filtered_2 <= filtered_2;
+    s5_rising <= rising;
+    s5_rising_next <= rising_next;
     s5_pileup <= pileup;
     s5_pileup_next <= s4_pileup_next;
-    s5_sample_a <= s4_sample_a;
+    s5_kept_next <= s4_kept_next;
+    s5_rejected <= rejected;
+    s5_sample_a <= peak_a;
     s5_sample_b <= s4_sample_b;
   end
 
   // Tag the peak
   wire above = s5_filtered_1 > $signed({4'd0, threshold});
-  wire rising = s5_filtered_1 > s5_filtered_2;
   wire held = s5_filtered_1 >= s5_filtered_0;
-  wire tag = s5_valid & above & rising & held;
+  wire tag = s5_valid & above & s5_rising & held;
 
   // Clamp the energy to 0..1023
   wire [9:0] energy = s5_filtered_1[19] ? 10'd0 :
@@ -411,7 +463,7 @@ module bcid_lane (
     s6_crossing <= s5_crossing;
     s6_phase_1 <= s5_phase_1;
     s6_energy <= tag ? energy : 10'd0;
-    s6_pileup <= s5_pileup;
+    s6_pileup <= s5_rejected;
     s6_sample_a <= s5_sample_a;
     s6_sample_b <= s5_sample_b;
   end
@@ -465,14 +517,12 @@ module bcid_lane (
       .read_channel (s0_channel),
       .read_filled  (state_filled),
       .read_high_1  (state_high_1),
-      .read_high_2  (state_high_2),
-      .read_pileup  (state_pileup),
+      .read_rising  (state_rising),
       .read_phase_1 (state_phase),
       .write        (s4_valid),
       .write_channel(s4_channel),
       .write_high_1 (filtered_0[19:12]),
-      .write_high_2 (filtered_1[19:12]),
-      .write_pileup (s4_pileup_next),
+      .write_rising (rising_next),
       .write_phase_1(s4_phase)
   );
 

@@ -1,6 +1,7 @@
 """Freeport-BCID reference model tests"""
 
 import os
+import random
 import sys
 
 import pytest
@@ -11,6 +12,7 @@ from bcid_model import (  # noqa: E402
     BOUNDARY_BASE, CHANNELS, COEFFICIENT_BASE, COUNT_MAX, FIFO_DEPTH, HISTOGRAM_BASE, HISTOGRAM_STRIDE,
     LANE_BASE, LANE_STRIDE, LANES, MINIMUM_ADDRESS, PERIOD_ADDRESS, STATUS_ADDRESS, Block, fifo_peak,
     pack_coefficients, parity_bit, parity_ok, period_bound, ratio_bin, unpack_coefficients)
+from gen_cases import LOCK_PEAK, LOCK_PULSES, lock_bin, lock_coefficients, lock_streams, program_lock  # noqa: E402
 
 THRESHOLD = LANE_BASE + 0x00
 SHIFT = LANE_BASE + 0x01
@@ -317,3 +319,100 @@ def test_fifo_never_overflows():
 
     # Without the peak rule the same port loses pulses
     assert deepest_fifo(CHANNELS, alternating=False)[1]
+
+
+# Peak sample of the ratio unit
+
+def lock_block(start=None):
+    """The lock configuration; start puts every channel at one phase index."""
+    block = Block()
+    program_lock(block)
+    if start is not None:
+        for lane in range(LANES):
+            for channel in range(CHANNELS):
+                block.write(PHASE + LANE_STRIDE * lane + channel, start)
+    return block
+
+
+def test_matched_sets():
+    assert lock_coefficients(0) == [10, 19, 29, 28, 2]
+    assert lock_coefficients(13) == [13, 23, 31, 19, 0]
+    assert lock_coefficients(17) == [14, 25, 31, 16, 0]
+    assert lock_coefficients(31) == [19, 29, 28, 3, 0]
+
+
+@pytest.mark.parametrize("bin_number, start, visit, peak, before, after", [
+    (17, 0, 6, 699, 354, 556),
+    (13, 31, 4, 699, 434, 526),
+    (17, 17, 5, 699, 354, 556),
+])
+def test_pulse_is_placed_on_largest_sample(bin_number, start, visit, peak, before, after):
+    """A set of another phase moves the tag one visit off, and the peak sample is still found."""
+    block = lock_block(start)
+    results = run(block, LOCK_PULSES[bin_number])
+    tagged = [(index, r.pileup, r.bin) for index, r in enumerate(results) if r.tag]
+    print(f"set {start}, pulse of bin {bin_number}: tags {tagged}")
+    assert tagged == [(visit, 0, bin_number)]
+    assert (results[visit].peak, results[visit].before, results[visit].after) == (peak, before, after)
+    assert block.lanes[0].histogram[0][bin_number] == 1
+
+
+def test_phases_lock_in_two_scans():
+    """Each channel starts at set 0 or 31 and, after two scans, tags three visits after its peak."""
+    block = lock_block()
+    generator = random.Random(11)
+    for scan in (1, 2):
+        for stream, lane in zip(lock_streams(generator, 12), block.lanes):
+            for visit in filter(None, stream):
+                lane.visit(visit.channel, visit.raw, parity_bit(visit.raw), visit.crossing, block.registers)
+        block.scan()
+        print(f"after scan {scan}: phases {[lane.phase for lane in block.lanes]}")
+    assert [lane.phase for lane in block.lanes] == [[lock_bin(lane, channel) for channel in range(CHANNELS)]
+                                                    for lane in range(LANES)]
+
+    for crossing in range(36):
+        for lane in range(LANES):
+            for channel in range(CHANNELS):
+                bin_number = lock_bin(lane, channel)
+                raw = LOCK_PULSES[bin_number][crossing % 12]
+                result = block.sample(lane, channel, raw, parity_bit(raw), 0)
+                expected = (1, bin_number) if crossing % 12 == LOCK_PEAK + 3 else (0, -1)
+                assert (result.tag, result.bin, result.phase) == expected + (bin_number,), (crossing, lane, channel)
+
+
+@pytest.mark.parametrize("tap", [1, 2, 3])
+@pytest.mark.parametrize("earlier, peak, rejected", [(10, 80, False), (10, 79, True)])
+def test_pileup_two_before_each_peak_position(tap, earlier, peak, rejected):
+    """Taps 1, 2 and 3 tag the same pulse with the peak at s[m-2], s[m-3] and s[m-4]."""
+    coefficients = [0] * 5
+    coefficients[tap] = 1
+    block = configured(coefficients, threshold=1)
+    samples = [0, 0, 0, 0, 0, earlier, 0, peak, 30, 0, 0, 0, 0]
+    tagged = [r for r in run(block, samples) if r.energy == peak]
+    assert len(tagged) == 1 and tagged[0].peak == peak and tagged[0].pileup == rejected
+    assert (tagged[0].before, tagged[0].after) == (0, 30)
+
+
+def test_older_pileup_flag_uses_pedestal_of_its_visit():
+    """With tap 3 the peak is s[m-4], and 8 s[m-6] > s[m-4] is made two visits before the tag."""
+    block = configured((0, 0, 0, 1, 0), threshold=20, pedestal=100)
+    results = run(block, [100, 100, 160, 100, 570, 100, 100])
+    block.write(PEDESTAL, 150)
+    results += run(block, [100, 100])
+
+    # The tag of the 60 is placed on the 470 beside it, which 8 * 60 rejects
+    # 8 * 60 > 470 at the old pedestal; 8 * 10 > 420 would not have rejected the 470
+    tagged = [(index, r.energy, r.peak, r.pileup) for index, r in enumerate(results) if r.tag]
+    assert tagged == [(6, 60, 470, 1), (8, 420, 420, 1)]
+    assert block.lanes[0].pulses == []
+
+
+def test_kept_sample_uses_pedestal_of_its_visit():
+    """With tap 3 the sample before the peak is s[m-5], kept by the visit before the tag."""
+    block = configured((0, 0, 0, 1, 0), threshold=20, pedestal=100)
+    run(block, [100, 100, 100, 130, 570, 100, 100, 100])
+    block.write(PEDESTAL, 150)
+    results = run(block, [100])
+
+    # a = 130 - 100 and b = 0 give bin 0; at the new pedestal a = b = 0 would give bin 16
+    assert [(r.tag, r.energy, r.peak, r.before, r.after, r.bin) for r in results] == [(1, 470, 420, 30, 0, 0)]
