@@ -195,8 +195,6 @@ final-checks: $(BUILD_DIR)/9_final.odb
 	$(MAKE) views-check timing-routed digest-check
 
 # Run what continuous integration needs
-ci: model-test xprop function eco-bench mutant-proof place check early
+ci: model-test xprop function mutant-proof place check early
 
 FORCE:
-
-include eco/eco.mk

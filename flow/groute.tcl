@@ -67,12 +67,12 @@ estimate_parasitics -global_routing
 puts [format "groute: before repair, worst setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # Repair inside an incremental route
-# Detailed routing and extraction took 6 ps of setup and 5 ps of hold at FF from this estimate, which the margins
-# add to those of the tree stage.
+# Detailed routing and extraction took 6 ps of setup from this estimate and up to 7.3 ps of hold at FF (r13), so
+# hold aims 12 ps above the ECO's 8 ps. The routed block then needs no hold buffer and no second route.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 20
 buffer_bare_ports
 set_placement_padding -global -left 1 -right 1
 detailed_placement
