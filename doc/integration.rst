@@ -351,19 +351,20 @@ left free, because the tree builder refuses a dont_touch sink.
      - holds the cluster's inputs low
 
 Placement adds the clusters after global placement (``flow/spares.tcl``). Most
-of them follow the cell density: the core is cut into 10.8 um bins, and each
-bin is owed its share of clusters by placed cell area, so that the lanes'
-datapath gets more than the open areas. Each lane gets six more clusters at
+of them are placed by the cells they reach: the core is cut into 10.8 um
+bins, and each cluster goes to the cell centroid of the bin that brings the
+most cells not yet within 10 um of a cluster. The lanes' datapath therefore
+gets more clusters than the open areas. Each lane gets six more clusters at
 the points where its S1 link-word registers (sample, pedestal, channel,
 crossing, valid and parity error) gather, because a change to the handling
 of a link word lands there. The spare flops are clocked from the ungated
 ``clk`` tree, with D tied low and SE on ``scan_en``, and the scan stitch puts
 them on the core chains like any other flop.
 
-Release 1.1's placement (run r13) holds 107 clusters: 83 by density and 24
-at the link-word registers, 1,070 cells and 127.9 um2, which is 1.29% of the
-standard-cell area. 90.2% of the cells stand within 10 um of a cluster, and
-the farthest 33.9 um from one. Each lane's ``s1_raw`` register is placed one
+The placement of the current RTL and flow (run r15) holds 104 clusters: 80
+placed by reach and 24 at the link-word registers, 1,040 cells and 124.3 um2,
+which is 1.29% of the standard-cell area. 91.5% of the cells stand within
+10 um of a cluster, and the farthest 32.1 um from one. Each lane's ``s1_raw`` register is placed one
 row above its ``s1_pedestal`` register, so that a change in front of the
 sample register finds the pedestal read and a cluster within about 15 um.
 

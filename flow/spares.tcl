@@ -21,9 +21,10 @@ set spare_kinds {
 set spare_tie TIELOx1_ASAP7_75t_R
 
 # Spend 1% of the standard-cell area
-# Clusters follow the placed cell density in bins of 40 rows, so that the lanes' datapath gets more than open areas.
 set spare_share 0.01
 set spare_bin 10.8
+set spare_tile 1.08
+set spare_reach 10.0
 
 # Sum the cluster's area
 set cluster_width 0
@@ -37,8 +38,9 @@ foreach {kind master_name} [concat $spare_kinds [list tie $spare_tie]] {
 set row_height [$spare_master(tie) getHeight]
 set cluster_area [expr {double($cluster_width) * $row_height / ($dbu * $dbu)}]
 
-# Sum standard-cell area by bin
+# Sum standard-cell area by bin and count cells by tile
 set core [$block getCoreArea]
+set tile [expr {round($spare_tile * $dbu)}]
 set bin [expr {round($spare_bin * $dbu)}]
 set columns [expr {int(ceil([$core dx] / double($bin)))}]
 set rows [expr {int(ceil([$core dy] / double($bin)))}]
@@ -63,6 +65,7 @@ foreach inst [$block getInsts] {
   set spare_bin_x($key) [expr {$spare_bin_x($key) + $area * $x}]
   set spare_bin_y($key) [expr {$spare_bin_y($key) + $area * $y}]
   set cell_area [expr {$cell_area + $area}]
+  incr spare_tile_cells([list [expr {($x - [$core xMin]) / $tile}] [expr {($y - [$core yMin]) / $tile}]])
 }
 set clusters [expr {max(1, round($spare_share * $cell_area / $cluster_area))}]
 puts [format "spares: %d clusters of %.3f um2 for %.1f um2 of cells" $clusters $cluster_area $cell_area]
@@ -112,13 +115,9 @@ proc spare_cluster {name x y} {
   lappend kept $low
 }
 
-# Deal clusters to bins in a serpentine
-# Each bin is owed its share of the clusters by cell area, and the remainder carries to the next bin, so that the
-# total is exact and no region gathers the rounding.
-set owed 0.0
-set placed 0
-set kept {}
-set report [open $build_dir/reports/spares.txt w]
+# List each bin's cell centroid as a place, with the tiles in reach
+set places {}
+set reach_tiles [expr {int(ceil($spare_reach * $dbu / $tile))}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set step 0} {$step < $columns} {incr step} {
     set column [expr {$row % 2 ? $columns - 1 - $step : $step}]
@@ -126,23 +125,69 @@ for {set row 0} {$row < $rows} {incr row} {
     if {![info exists spare_bin_area($key)]} {
       continue
     }
-    set owed [expr {$owed + $clusters * $spare_bin_area($key) / $cell_area}]
-    while {$owed >= 0.5 && $placed < $clusters} {
-      set owed [expr {$owed - 1.0}]
-
-      # Center the cluster on the bin's cells, one row up per extra cluster in the bin
-      set x [expr {round($spare_bin_x($key) / $spare_bin_area($key)) - $cluster_width / 2}]
-      set y [expr {round($spare_bin_y($key) / $spare_bin_area($key))}]
-      set y [expr {$y + ($placed % 3) * $row_height}]
-      set x [expr {min(max($x, [$core xMin]), [$core xMax] - $cluster_width)}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
-
-      spare_cluster spare_$placed $x $y
-      puts $report [format "cluster %d bin %d %d at %.3f %.3f" $placed $column $row \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      incr placed
+    set x [expr {round($spare_bin_x($key) / $spare_bin_area($key))}]
+    set y [expr {round($spare_bin_y($key) / $spare_bin_area($key))}]
+    set tile_x [expr {($x - [$core xMin]) / $tile}]
+    set tile_y [expr {($y - [$core yMin]) / $tile}]
+    set tiles {}
+    for {set i [expr {$tile_x - $reach_tiles}]} {$i <= $tile_x + $reach_tiles} {incr i} {
+      for {set j [expr {$tile_y - $reach_tiles}]} {$j <= $tile_y + $reach_tiles} {incr j} {
+        if {![info exists spare_tile_cells([list $i $j])]} {
+          continue
+        }
+        set centre_x [expr {[$core xMin] + ($i + 0.5) * $tile}]
+        set centre_y [expr {[$core yMin] + ($j + 0.5) * $tile}]
+        if {hypot($centre_x - $x, $centre_y - $y) <= $spare_reach * $dbu} {
+          lappend tiles [list $i $j]
+        }
+      }
     }
+    lappend places [list $column $row $x $y $tiles]
   }
+}
+if {[llength $places] < $clusters} {
+  error "spares: $clusters clusters for [llength $places] bins"
+}
+
+# Put each cluster where it brings the most cells within reach
+# Cells already within reach of a cluster count no more, so dense areas get more clusters than open ones and few
+# cells are left far from all. A tie goes to the bin first in serpentine order.
+set placed 0
+set kept {}
+set report [open $build_dir/reports/spares.txt w]
+while {$placed < $clusters} {
+  set best -1
+  set best_gain -1
+  set index 0
+  foreach place $places {
+    if {![info exists spare_taken($index)]} {
+      set gain 0
+      foreach tile_key [lindex $place 4] {
+        if {![info exists spare_covered($tile_key)]} {
+          incr gain $spare_tile_cells($tile_key)
+        }
+      }
+      if {$gain > $best_gain} {
+        set best $index
+        set best_gain $gain
+      }
+    }
+    incr index
+  }
+  set spare_taken($best) 1
+  lassign [lindex $places $best] column row x y tiles
+  foreach tile_key $tiles {
+    set spare_covered($tile_key) 1
+  }
+
+  # Center the cluster on the bin's cells
+  set x [expr {$x - $cluster_width / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $cluster_width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+  spare_cluster spare_$placed $x $y
+  puts $report [format "cluster %d bin %d %d at %.3f %.3f, %d cells more within reach" $placed $column $row \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $best_gain]
+  incr placed
 }
 
 # Add clusters at each lane's link-word registers
