@@ -248,7 +248,10 @@ Spare cells and the first metal-only change
 Release 1.1 adds spare cells, and release 1.2 makes the first functional
 change on the metal layers alone. The plan for both was checked from the
 requirements, the plan and release 1.0 as built, across ordinary operation,
-limits, mode changes and the budgets. The cases below come from that check.
+limits, mode changes and the budgets. The cases below come from that check. The
+tests of the change itself (the patched bench and model, ``make eco-faults``)
+belong to the RTL and placement of commit ad2e25d and run at commit 6e69136;
+the current build and CI do not run them.
 
 .. list-table::
    :header-rows: 1

@@ -150,3 +150,23 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 0; held-wire rounds 7, 6 markers in the check
      - 69,643 placed, 74,920 with the tree and repair
+   * - r14 (``r14_peak_rule.rst``)
+     - 4
+     - peak-sample RTL, hold repaired to 20 ps at global route; detailed
+       route running
+     - +2.9 (global route)
+     - 0
+     - +17.2 at FF (global route)
+     - 0
+     - 20,359 after pass 0
+     - 69,168 placed, 52.64%
+   * - r15 (``r14_peak_rule.rst``)
+     - 4
+     - placement of the current flow (spares by reach), check and early
+       sign-off
+     - +52.1 (placement, ideal clocks)
+     - 0
+     - 
+     - 
+     - 
+     - 69,168 placed, 52.64%

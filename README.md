@@ -10,7 +10,7 @@ periodically moves each channel to its fullest bin, which selects the filter
 coefficients that the channel uses. The block is hardened as one flat ASAP7
 macro at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) with eight SRAM macros.
 
-![Routed layout, cells coloured by unit](runs/layout.png)
+![Routed layout of release 1.0 (r11), cells coloured by unit](runs/layout.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the review
@@ -18,48 +18,46 @@ of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-**r11** (`runs/r11_release.rst`) is the released and signed-off layout,
-release 1.0; release 1.1 is being built (see Releases 1.1 and 1.2). Its
-stages were built by `make eco final NUM_THREADS=12` at commit 4cb1a5f on
-r09's routed database (synthesis to detailed route at commit 0ca5770; `rtl/`
-at the freeze, f69da56): the ECO splits the two nets near the slew limit,
-repairs hold to +8 ps at FF and routes every signal wire again. A record
-run of sign-off in a clean clone of 1b53ade ended with **SIGNOFF PASS**
-(29 checks passed, none open) and wrote `runs/signoff.csv`; the release run
-(`signoff run --release`) on a clean clone of 5d345b2 is given under
-Release 1.0. **r08** (`runs/r08_clean_signoff.rst`) is the earlier
-signed-off layout, kept for comparison; r10 (`runs/r10_release.rst`) failed
-sign-off on the slew of one net at FF, which r11 fixes.
+Release 1.0 (tag `v1.0`, layout **r11**, `runs/r11_release.rst`) is the
+last signed-off layout. The RTL has changed since: a tagged pulse is placed
+on the largest of its three central samples (commit 561cabe;
+doc/specification.rst, Ratio unit and pileup), so that phase selection moves
+a channel whose coefficient set does not match its pulses. With release
+1.0's rule such a channel could keep its index for good. **The current RTL
+and flow are not signed off.** Their first layout run, **r14**
+(`runs/r14_peak_rule.rst`), is described in the r14 column, with each
+figure at the stage named; r14 placed its spare clusters with the earlier
+rule of `flow/spares.tcl`, and r15 is the placement of the current flow.
 
-| Target | Specification | r11 (release 1.0, SIGNOFF PASS) | r08 (SIGNOFF PASS) | Met |
+| Target | Specification | r11 (release 1.0, SIGNOFF PASS) | r14 (current RTL, not signed off) | Met by r11 |
 |---|---|---|---|---|
-| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +17.3 ps (TT +217.4, FF +316.1) | +12.2 ps (TT +218.0, FF +316.4) | yes |
-| Hold at SS, TT and FF, `func` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | +17.2 / +12.0 / +1.7 ps | yes |
-| Hold at SS, TT and FF, `shift` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | +17.2 / +12.0 / +7.0 ps | yes |
-| Hold margin kept for integration | at least +6 ps at FF in both modes | +7.8 ps in both modes | +1.7 ps (`func`) | yes (r11) |
-| `in_*` budget, worst setup at SS / hold at FF | 380 ps from the mean clock arrival | +275.4 / +9.5 ps | +276.1 / +8.5 ps (r08 layout, r09) | yes |
-| `out_*` budget | 420 ps | +310.0 / +40.7 ps | +307.7 / +41.2 ps | yes |
-| `reg_*` budget | 5 ns on `ctl_clk` | inputs +4818.5 / +11.3 ps, outputs +4753.9 / +51.9 ps | inputs +4818.2 / +11.6 ps, outputs +4753.8 / +52.0 ps | yes |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 290.3 ps at SS, 248.6 ps at FF | no pin over | yes |
-| Buffer at every port | sign-off rule | every port | every port | yes |
-| Utilization | 56% | 55.93% | 55.92% | yes |
-| SLVT share | at most 32% of cells | 15.26% | 15.27% | yes |
-| Static IR drop per rail | at most 3%, fed at the M9 strap ends | 1.62% (11.3 mV at 85.8 mW) | 1.62% (11.3 mV at 85.8 mW) | yes |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | yes |
-| DRC, LVS, routing | no marker | 0, pass, 0 router markers | 0, pass, 0 router markers | yes |
-| Die area and outline | at most 27,337.5 um2, 3:2, wider than tall | 27,337.5 um2, 202.500 x 135.000 um | same | yes |
-| Clock trees | insertion at most half the period, spread at most 15% | clk 305.1 to 365.8 ps at SS, spread 60.7 ps | clk 304.6 to 366.0 ps at SS, spread 61.4 ps | yes |
-| Read ports closed | every group at SS, 5% OCV, extracted | every group, worst lane 2 coefficient read +38.4 ps ([doc/read_ports.rst](doc/read_ports.rst)) | every group, worst lane 2 coefficient read +34.9 ps | yes |
-| Lane throughput | 1000 per mille | 1000 | 1000 | yes |
-| Result latency | at most 9 cycles | 8 | 8 | yes |
-| Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 73,701 placed with taps | 69,421 synthesized, 73,693 placed | estimate low |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 95% | same | yes |
-| Gate simulation, equivalence, RTL match, crossings | pass | pass | pass | yes |
-| Committed views equal the rebuilt ones | sign-off's rebuilt check | pass, LEF and three models | (not committed then) | yes |
-| Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | pass | yes |
-| Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | pass | yes |
-| Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail | pass at SS, TT and FF, 273 pins (r08 layout, r09) | yes |
-| Surviving mutant | killed or proved equivalent | proved equivalent (`make mutant-proof`) | same | yes |
+| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +17.3 ps (TT +217.4, FF +316.1) | global route +2.9 ps (flow estimate) | yes |
+| Hold at SS, TT and FF, `func` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | global route +42.2 ps at SS, +17.2 ps at FF (flow estimate) | yes |
+| Hold at SS, TT and FF, `shift` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | not run | yes |
+| Hold margin kept for integration | at least +6 ps at FF in both modes | +7.8 ps in both modes | not run | yes (r11) |
+| `in_*` budget, worst setup at SS / hold at FF | 380 ps from the mean clock arrival | +275.4 / +9.5 ps | not run | yes |
+| `out_*` budget | 420 ps | +310.0 / +40.7 ps | not run | yes |
+| `reg_*` budget | 5 ns on `ctl_clk` | inputs +4818.5 / +11.3 ps, outputs +4753.9 / +51.9 ps | not run | yes |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 290.3 ps at SS, 248.6 ps at FF | not run | yes |
+| Buffer at every port | sign-off rule | every port | not run | yes |
+| Utilization | 56% | 55.93% | 56% at global route (flow estimate) | yes |
+| SLVT share | at most 32% of cells | 15.26% | 17.86% after placement | yes |
+| Static IR drop per rail | at most 3%, fed at the M9 strap ends | 1.62% (11.3 mV at 85.8 mW) | not run | yes |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | M2 to M7 (flow setting) | yes |
+| DRC, LVS, routing | no marker | 0, pass, 0 router markers | not run | yes |
+| Die area and outline | at most 27,337.5 um2, 3:2, wider than tall | 27,337.5 um2, 202.500 x 135.000 um | 27,337.5 um2, 202.500 x 135.000 um | yes |
+| Clock trees | insertion at most half the period, spread at most 15% | clk 305.1 to 365.8 ps at SS, spread 60.7 ps | clk 311.4 to 453.2 ps at SS at global route | yes |
+| Read ports closed | every group at SS, 5% OCV, extracted | every group, worst lane 2 coefficient read +38.4 ps ([doc/read_ports.rst](doc/read_ports.rst)) | not run | yes |
+| Lane throughput | 1000 per mille | 1000 | 1000 (bench on RTL) | yes |
+| Result latency | at most 9 cycles | 8 | 8 (bench on RTL) | yes |
+| Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 73,701 placed with taps | 68,629 synthesized, 69,168 placed with taps and spares | estimate low |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 95% | pass, 100% lines and branches, 100% and 95% (RTL) | yes |
+| Gate simulation, equivalence, RTL match, crossings | pass | pass | not run | yes |
+| Committed views equal the rebuilt ones | sign-off's rebuilt check | pass, LEF and three models | not run (views/ are release 1.0's) | yes |
+| Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | not run | yes |
+| Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | pass on RTL (`scripts/run_xprop.sh`) | yes |
+| Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail | not run | yes |
+| Surviving mutant | killed or proved equivalent | proved equivalent (`make mutant-proof`) | the same survivor, proved equivalent (`make mutant-proof`) | yes |
 
 The r11 figures are from the record run and `make final-checks` in the
 clean clone of 1b53ade (runs/r11_release.rst). The design is flat, so the
@@ -92,65 +90,74 @@ What chip integration receives:
   the read-port table in [doc/read_ports.rst](doc/read_ports.rst).
 
 To rebuild: `make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--release` from a
-clean checkout. The released stages ran at 12 threads (detailed route and
+clean checkout of `v1.0`. The released stages ran at 12 threads (detailed route and
 the ECO's reroute each take about two and a half hours); the router's result
 repeats at a fixed thread count, so use 12 to get the released layout. A
 rebuild from an empty build folder has not been run for r11; for r08 a
 second clean checkout repeated the sign-off in one pass.
 
-## Releases 1.1 and 1.2
+## Spare cells and metal-only changes
 
-Release 1.1 adds spare cells to the layout, so that a late functional change
-can be made on the metal layers alone, and release 1.2 is the first such
-change: a sample whose link word fails odd parity is replaced by its
-channel's pedestal (doc/specification.rst, section Parity errors). The
-limits are release 1.0's, and the die stays 202.5 x 135.0 um.
+The flow adds spare clusters after global placement, so that a late
+functional change can be made on the metal layers alone (doc/integration.rst,
+Spare cells). The parity change request, in which a sample whose link word
+fails odd parity is replaced by its channel's pedestal (doc/specification.rst,
+Parity errors), was prepared as the first such change, for a release 1.1
+built from release 1.0's RTL. Neither release 1.1 nor release 1.2 has been
+made, and the RTL has changed since, so that work is kept but no longer
+built.
 
 | Item | State |
 |---|---|
-| Spare clusters after global placement, by cell density and at each lane's link-word registers | in the flow (`flow/spares.tcl`); r13: 107 clusters, 1,070 cells, 1.29% of the cell area; `make check` counts them by kind and region and fails on a copy without a cluster |
+| Spare clusters | in the flow (`flow/spares.tcl`): 80 placed by the cells they reach and 24 at the lanes' link-word registers; r15: 1,040 cells, 1.29% of the cell area, 91.5% of the cells within 10 um of a cluster; `make check` counts them by kind and region and fails on a copy without a cluster |
 | Layout stages at one thread count | `LAYOUT_THREADS := 12` in the Makefile |
-| Digest of base and metal layers | `runs/release_1.0.digest`, `make digest-check`, failing on a moved cell and a moved wire (`tests/cases/digest_faults.py`); release 1.1's digest waits for its final layout |
-| ECO route that holds every other wire | `flow/eco.tcl` routes only the changed nets and falls back to the full reroute; on r11's repair 10.1 minutes against 161.5 (`runs/r11_held_route.rst`) |
-| Trial mapping of the parity patch on 1.1's placement | every lane meets setup at SS and hold at FF at global route, lane 2 with +20.6 ps (`runs/r12_trial_mapping.rst`) |
-| Parity change as a patch | `eco/parity_rtl.patch`, `eco/parity_bench.patch`, applied to a copy by `make eco-copy`; the ECO bench passes (`make eco-bench`) |
-| Release 1.1 | not released. r13, a clean clone of ad2e25d with an empty build folder, routed clean (0 markers, 266 minutes) and its ECO repaired hold with 11 buffers (+12.5 ps setup, +8.1 ps hold on the flow's extraction) and handed 22 changed nets to the held-wire route, whose check after each round still found markers against other signal nets (7, 6 and 8 in three rounds) when the session ended in its fourth and last round, after which the ECO falls back to the full reroute; the final stage, views, sign-off, record and release runs have not run (`runs/r13_release_1_1.rst`) |
-| Metal-only ECO of release 1.2 (`make eco-layout`) and its sign-off configuration | written: start check against the release digest (`make eco-faults` stops it on a moved cell and a moved wire, run on a stand-in start), spare mapping, held-wire route in batches, final stage and views into `build/eco`; `signoff/bcid_eco.toml` has `[frozen]` on 1.1's final database and goals of zero added, removed, resized and moved cells. Not yet run on a routed database, and the full-reroute fallback with spare-buffer slew repair (review case E5) is not written. Release 1.2 waits for release 1.1 |
+| Digest of base and metal layers | `runs/release_1.0.digest`, `make digest-check`, failing on a moved cell and a moved wire (`tests/cases/digest_faults.py`) |
+| Hold repaired before detailed route | global route repairs hold with a 20 ps margin (r14: 4,293 hold buffers, +17.2 ps at FF on the estimate), so that the ECO needs no hold buffer and no second route |
+| ECO route that holds every other wire | `flow/eco.tcl` routes only the changed nets and falls back to the full reroute. On r11's repair 10.1 minutes against 161.5 (`runs/r11_held_route.rst`); on r13's repair it did not converge in three rounds (`runs/r13_release_1_1.rst`) |
+| Parity change and its metal-only ECO | `eco/` (patches, spare mapping, held-wire layout ECO, `signoff/bcid_eco.toml`), written for the RTL and placement of commit ad2e25d. They run at commit 6e69136 (`make eco-bench`, `make eco-layout`) and are outside the build and CI since, because the patches do not apply to the current RTL. Not run on a routed database; the full-reroute fallback of review case E5 is not written |
 
 ## RTL freeze
 
-The RTL is frozen at commit f69da56; `rtl/` has not changed since, and r08
-and r11 were built from it. The outline is a 202.500 x 135.000 um die (3:2)
-with a 198.180 x 130.680 um core, which puts the routed block at 55.93%
-(r11). The floorplan derives it from the synthesized cell area with a 20%
-growth allowance, and the measured utilization confirms that allowance. A
-later RTL change needs a reason from a report, a review or a failing test,
-named in its commit message.
+Release 1.0 was built from the RTL frozen at commit f69da56. The RTL has
+changed once since, at 561cabe, for a failing case: a channel whose
+coefficient set did not match its pulses never moved its phase index (bench
+run `+test=lock`, which fails on the earlier RTL). The change stores the
+values of the two earlier visits that the new rule needs in the history word,
+in place of f[m−2], and keeps f[m−1] > f[m−2] as one flop a channel, so the
+block shrank: 68,629 cells and 12,371.1 um2 at synthesis against 69,429 and
+12,598.4 um2. The floorplan derives the outline from the synthesized cell
+area with a 20% growth allowance and gives the same 202.500 x 135.000 um die
+with a 198.180 x 130.680 um core. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 ## Open items
 
-- Hold at FF is +7.8 ps in both modes (r11), above the +6 ps that the block
-  keeps for integration. The cause of r08's shortfall (+1.7 ps, r09): the
-  global-route estimate at FF overstates the load of short nets, so a
-  two-cell path into the SRAM's 50 ps hold requirement read 15 ps better at
-  global route than after routing. The ECO therefore repairs hold on the
-  routed database to +8 ps; the reroute took 0.4 ps of that in r11.
-- The ECO now routes only the changed nets, with every other net held as
-  special wiring, and splices them back (`runs/r11_held_route.rst`: r11's
-  repair in 10.1 minutes, the other 74,332 nets' wiring unchanged). It falls
-  back to routing every signal wire again from the kept guides (161 minutes
-  in r11). The incremental reroute in which the router could move other
-  wires had stopped three times with DRT-1231 on untouched scan pins (r08,
-  r09, r10). Sign-off has not yet been run on a layout whose ECO used the
-  held route. On r13 the check after each round still found markers between
-  the rerouted nets and other signal nets (7, 6 and 8 after the first three
-  rounds), so it is not converging, for a cause not yet found (`runs/r13_release_1_1.rst`).
+- The current RTL is not signed off. Its release needs one `make signoff
+  NUM_THREADS=12` from a clean checkout and an empty build folder (r13's
+  detailed route took 266 minutes, so about five hours in all), the views
+  committed from that build, and the record and release runs of sign-off.
+  r14 is that layout with the earlier placement of the spare clusters; see
+  `runs/r14_peak_rule.rst` for the stage it reached.
+- Hold at FF was +7.8 ps in both modes in release 1.0 (r11), above the
+  +6 ps that the block keeps for integration. The global-route estimate at
+  FF overstates the load of short nets (15 ps at an SRAM pin in r09, 7.3 ps
+  between global route and the routed block in r13), so global route now
+  repairs hold with a 20 ps margin, and the ECO repairs what is left on the
+  routed database to +8 ps.
+- The ECO's held-wire route, which routes only the changed nets with every
+  other wire held, did not converge on r13's repair: after each round the
+  check with every net regular found markers between the rerouted nets and
+  other signal nets (7, 6 and 8). A likely cause is that the held session
+  keeps the nets outside 10 um windows around the changed pins without
+  shapes (60,156 of them in r13), so the router cannot see them; this has
+  not been tested. The ECO falls back to routing every signal wire again
+  (161 minutes in r11).
 - The ECO judges slew on the old wires before its reroute. It splits nets
   of eight or more loads with a pin above 90% of the limit; smaller nets
   are left, so a later ECO could still see a net cross the limit after the
   reroute (in r11 none did: no pin above 288 ps at FF).
-- What limits setup is recorded, not changed (runs/r09_hold_eco.rst). The
-  worst endpoint (+17.3 ps at SS in r11) is a phase clock-gate enable in
+- In release 1.0, what limits setup is recorded, not changed
+  (runs/r09_hold_eco.rst). The worst endpoint (+17.3 ps at SS in r11) is a phase clock-gate enable in
   lane 2's configuration. The gate's clock pin is reached 138 ps before the
   launching flop's (r09, global route), as the tree must, so the cause is
   the six-cell decode of the configuration address ahead of the enable,
@@ -168,6 +175,18 @@ named in its commit message.
   is reasoned, not proved.
 - Every figure that rests on the SRAMs' typical-only views (paths into and
   out of the SRAMs, their power and IR share) is an estimate.
+- With the requirements' pileup rule a pulse on every second crossing of a
+  channel is pileup of the one before, so no stream of single pulses reaches
+  one counted pulse every two crossings. The bench reaches the FIFO's peak
+  rate with a two-tap coefficient set that counts one sample on every fourth
+  visit twice (`DOUBLE_TAP` in `model/gen_cases.py`).
+- A mutant draw with another seed (`--seed 2`) passes the bars but leaves
+  four survivors in code that this change did not touch: the register
+  port's reset synchronizer, its `accept`, a padding constant of the ratio
+  compare (`bcid_ratio.v` line 51, lane 2) and bit 6 of lane 2's parity
+  error count. They have no better test yet.
+- The parity change and its metal-only ECO in `eco/` do not apply to the
+  current RTL (see Spare cells and metal-only changes).
 
 ## What you need
 
@@ -217,4 +236,5 @@ command line.
 | `signoff/` | sign-off configuration, locked limits, power sources and, while any item is open, the pending list |
 | `doc/` | specification, interface and review |
 | `runs/` | run table, run records and pictures |
-| `views/` | generated by `make views` (flow/views.tcl): the abstract `bcid.lef` and the timing models `bcid_SS.lib`, `bcid_TT.lib`, `bcid_FF.lib`, which sign-off holds to the rebuilt ones |
+| `views/` | generated by `make views` (flow/views.tcl): the abstract `bcid.lef` and the timing models `bcid_SS.lib`, `bcid_TT.lib`, `bcid_FF.lib` of release 1.0, which sign-off holds to the rebuilt ones |
+| `eco/` | the parity change as patches and its metal-only ECO, for the RTL and placement of commit ad2e25d; they run at commit 6e69136 and are not part of the build or CI |
