@@ -207,13 +207,21 @@ proc buffer_bare_ports {{buffer_master BUFx2_ASAP7_75t_R}} {
     while {[$block findInst "port_buffer_$index"] ne "NULL" || [$block findNet "port_net_$index"] ne "NULL"} {
       incr index
     }
+    # Give the new net to the side away from the port
+    # An input keeps its port on the net of the port's name and hands the loads to the new net. Moving the input port
+    # instead left a net of the port's name driven by the buffer, and the netlist written from the database then
+    # drove the input port from the buffer and left the buffer's input open.
     set port_net [odb::dbNet_create $block "port_net_$index"]
-    $bterm connect $port_net
     set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
     if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
     } else {
+      $bterm connect $port_net
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $port_net
     }
