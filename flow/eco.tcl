@@ -147,8 +147,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # Make the database from the spliced DEF
-# A DEF carries neither the supply connection rules nor dont_touch, so both are set again as the earlier stages set
-# them.
+# A DEF carries neither the supply connection rules, dont_touch nor the spare counts, so all are set again as the
+# earlier stages set them.
 if {$held_failure eq ""} {
   read_platform_lefs
   read_def $spliced_def
@@ -166,6 +166,13 @@ if {$held_failure eq ""} {
       error "eco: dont_touch $kind $name is not in $spliced_def"
     }
     $object setDoNotTouch 1
+  }
+  close $file
+  set file [open $build_dir/reports/eco_properties.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line ne ""} {
+      odb::dbIntProperty_create $block {*}$line
+    }
   }
   close $file
   if {[design_is_routed -verbose]} {

@@ -326,6 +326,16 @@ if {$route_mode eq "held"} {
   }
   close $file
 
+  # List the spare counts that placement recorded, which a DEF does not carry either
+  set file [open $build_dir/reports/eco_properties.txt w]
+  foreach name {spare_clusters spare_density_clusters} {
+    set property [odb::dbIntProperty_find $block $name]
+    if {$property ne "NULL"} {
+      puts $file "$name [$property getValue]"
+    }
+  }
+  close $file
+
   # Route the changed nets globally among the kept global routes
   # The held-wire route follows these guides, because a global route in its own session does not see the held wires.
   global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
