@@ -152,14 +152,14 @@ Area is the placed standard-cell area with taps, without the macros.
      - 69,643 placed, 74,920 with the tree and repair
    * - r14 (``r14_peak_rule.rst``)
      - 4
-     - peak-sample RTL, hold repaired to 20 ps at global route; detailed
-       route running
-     - +2.9 (global route)
+     - peak-sample RTL, hold repaired to 20 ps at global route, ECO with the
+       held-wire route, views, sign-off: 29 checks passed, record failed
+     - +8.9
      - 0
-     - +17.2 at FF (global route)
+     - +8.8
      - 0
-     - 20,359 after pass 0
-     - 69,168 placed, 52.64%
+     - 0 / 0
+     - 76,981, 10,656
    * - r15 (``r14_peak_rule.rst``)
      - 4
      - placement of the current flow (spares by reach), check and early
@@ -168,5 +168,15 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 
      - 
+     - 
+     - 69,168 placed, 52.64%
+   * - r16 (``r14_peak_rule.rst``)
+     - 4
+     - the current flow from r15's placement with the input port fix: tree,
+       global route, then detailed route, ECO, final stage and views
+     - +3.2 (global route)
+     - 0
+     - +11.9 at FF (global route)
+     - 0
      - 
      - 69,168 placed, 52.64%

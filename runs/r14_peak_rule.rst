@@ -77,10 +77,117 @@ datapath register is among them.
 Detailed route
 --------------
 
-Started at 12 threads, with the session pinned to 12 of the 15 cores so that
-the placement run r15 could use the other three::
+The router ran at 12 threads with its session pinned to 12 of the 15 cores,
+while the placement runs r15 used the other three, and ended clean in
+108 minutes (peak 34.0 GB) against r13's 266, whose router shared the machine
+with up to six more threads::
 
-   [INFO DRT-0199]   Number of violations = 20359.     (0th pass)
+   [INFO DRT-0199]   Number of violations = 20359.     (0th pass, 23 min)
+   [INFO DRT-0199]   Number of violations = 2973.      (1st pass, 33 min)
+   [INFO DRT-0199]   Number of violations = 2192.      (2nd pass, 25 min)
+   [INFO DRT-0199]   Number of violations = 43.        (3rd pass, 19 min)
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   droute: 0 router markers
+
+ECO and final stage
+-------------------
+
+The routed block met setup, and hold at FF failed on one endpoint only, the
+first flop of scan chain 6 behind its ``scan_in`` port buffer, which the
+global-route estimate had read at about +13 ps::
+
+   eco: before repair, worst setup 8.9 ps, hold -8.8 ps
+   g_lane[0].u_lane.s4_crossing_reg/SI (SDFHx1_ASAP7_75t_R)  230.39  221.56   -8.84 (VIOLATED)
+   g_lane[0].u_lane.s5_channel[1]_reg/SI (SDFHx1_ASAP7_75t_R)  228.76  234.56    5.80 (MET)
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   eco: repaired in 90 s, worst setup 8.9 ps, hold 9.2 ps
+   eco held: 4886 nets held with 91562 wire and via boxes and 9354 patches, 71906 nets outside the windows held without shapes, in 23 s
+   eco held: 0 router markers on 0 listed nets, wrote build/bcid/8_eco_routed.def in 62 s
+   eco held: 0 markers between listed and other signal nets, 0 nets for the next round, in 48 s
+   eco: held-wire route passed in round 1, 119 s, design_is_routed passes, every other wire held, wrote build/bcid/8_eco.odb
+   eco: done in 250 s
+   final: SS worst setup 8.9 ps, worst hold 26.8 ps
+   final: FF worst setup 312.1 ps, worst hold 9.2 ps
+
+This is the first layout in which the ECO's held-wire route passed: six nets
+in one round, against the full reroute of 161 minutes in r11. The other
+endpoints kept the margin that global route gave them, so the 20 ps margin
+did what it was set for, except at the chain heads behind the scan input
+ports.
+
+Sign-off
+--------
+
+``signoff run signoff/bcid.toml -j 12`` ran in a clone of commit 6a8390b
+beside the locked limits, with r14's build linked in and r14's views copied
+into ``views/`` (not committed). It passed 29 checks and failed the record
+only, because ``runs/signoff.csv`` holds release 1.0's figures and the new
+RTL has fewer registers::
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail timed_endpoints: 56022, recorded as 59850 (within 1.2e+03)
+   SIGNOFF FAIL bcid (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - r11 (release 1.0)
+     - r14
+   * - setup at SS, TT, FF (ps)
+     - +17.3, +217.4, +316.1
+     - +8.9, +220.5, +312.1
+   * - hold at SS, TT, FF (ps), both modes
+     - +15.1, +11.3, +7.8
+     - +26.9, +14.7, +8.8
+   * - utilization
+     - 55.93%
+     - 56.09%
+   * - placed cells
+     - 73,701
+     - 76,981
+   * - IR drop
+     - 1.62%
+     - 1.62%
+   * - power (workload)
+     - 85.8 mW
+     - 86.1 mW
+   * - DRC, LVS, router markers
+     - 0, pass, 0
+     - 0, pass, 0
+
+The worst setup path runs from lane 1's ``s0_channel[3]`` to
+``coef_index[5]_reg`` in the register file's read, and the worst hold path
+from ``scan_in[7]`` to ``out_channel[1]_reg/SI``.
+
+The project's own checks on r14's final database: ``scripts/scan_shift.sh``
+passed on all nine chains, and ``scripts/check_clock_tree.tcl`` passed (clk
+309.4 to 363.7 ps at SS, spread 54.3 ps). ``scripts/check_floorplan.tcl``
+failed four spare items, because the database that the ECO makes from the
+spliced DEF had lost the spare counts that placement records as block
+properties (``placement recorded 0 spare clusters``); routed utilization
+56.09% and SLVT 16.29% passed. The ECO now carries the counts over (commit
+after this run: with it, the ECO and final stage run again on r14's routed
+database gave the same repair and 84 of 84 items passed, 90.2% of the cells
+within 10 um of a cluster). The views check (``scripts/views_check.sh``,
+without its faulty models) passed at SS, TT and FF with 273 pins matching the
+layout. The routed timing report closed every read-port group (worst lane 3
+coefficient read +88.8 ps, against +38.4 ps in r11), and the port windows
+were::
+
+   ports: in_* inputs          72        261.0         17.1
+   ports: out_* outputs        92        271.1         39.1
+   ports: reg_* inputs         50       4790.6         19.7
+   ports: reg_* outputs        33       4746.7         48.3
+   ports: scan_in 0 to 7        8        282.2          9.2
+
+What r14 leaves open: it is not the current flow's layout (its spare clusters
+were placed by the earlier rule, its input port buffers by the earlier
+connection, and its ECO database lacks the spare counts), so its views are
+not committed, and a record run on the current flow's layout must replace
+release 1.0's ``runs/signoff.csv``.
 
 Run r15: placement of the current flow
 --------------------------------------

@@ -24,39 +24,44 @@ on the largest of its three central samples (commit 561cabe;
 doc/specification.rst, Ratio unit and pileup), so that phase selection moves
 a channel whose coefficient set does not match its pulses. With release
 1.0's rule such a channel could keep its index for good. **The current RTL
-and flow are not signed off.** Their first layout run, **r14**
-(`runs/r14_peak_rule.rst`), is described in the r14 column, with each
-figure at the stage named; r14 placed its spare clusters with the earlier
-rule of `flow/spares.tcl`, and r15 is the placement of the current flow.
+and flow are not signed off.** Their first layout, **r14**
+(`runs/r14_peak_rule.rst`), passed 29 sign-off checks in a clone of commit
+6a8390b and failed only the record, which still holds release 1.0's figures
+(56,022 timed endpoints against 59,850 recorded, since the new RTL has fewer
+registers). The r14 column gives its figures from that run and the
+project's own scripts. r14 is not quite the current flow's layout: three flow
+fixes followed it (the spare clusters' placement, the connection of input
+port buffers, and the spare counts through the ECO), so its views are not
+committed.
 
 | Target | Specification | r11 (release 1.0, SIGNOFF PASS) | r14 (current RTL, not signed off) | Met by r11 |
 |---|---|---|---|---|
-| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +17.3 ps (TT +217.4, FF +316.1) | global route +2.9 ps (flow estimate) | yes |
-| Hold at SS, TT and FF, `func` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | global route +42.2 ps at SS, +17.2 ps at FF (flow estimate) | yes |
-| Hold at SS, TT and FF, `shift` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | not run | yes |
-| Hold margin kept for integration | at least +6 ps at FF in both modes | +7.8 ps in both modes | not run | yes (r11) |
-| `in_*` budget, worst setup at SS / hold at FF | 380 ps from the mean clock arrival | +275.4 / +9.5 ps | not run | yes |
-| `out_*` budget | 420 ps | +310.0 / +40.7 ps | not run | yes |
-| `reg_*` budget | 5 ns on `ctl_clk` | inputs +4818.5 / +11.3 ps, outputs +4753.9 / +51.9 ps | not run | yes |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 290.3 ps at SS, 248.6 ps at FF | not run | yes |
-| Buffer at every port | sign-off rule | every port | not run | yes |
-| Utilization | 56% | 55.93% | 56% at global route (flow estimate) | yes |
-| SLVT share | at most 32% of cells | 15.26% | 17.86% after placement | yes |
-| Static IR drop per rail | at most 3%, fed at the M9 strap ends | 1.62% (11.3 mV at 85.8 mW) | not run | yes |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | M2 to M7 (flow setting) | yes |
-| DRC, LVS, routing | no marker | 0, pass, 0 router markers | not run | yes |
+| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +17.3 ps (TT +217.4, FF +316.1) | +8.9 ps (TT +220.5, FF +312.1) | yes |
+| Hold at SS, TT and FF, `func` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | +26.9 / +14.7 / +8.8 ps | yes |
+| Hold at SS, TT and FF, `shift` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | +26.9 / +14.7 / +8.8 ps | yes |
+| Hold margin kept for integration | at least +6 ps at FF in both modes | +7.8 ps in both modes | +8.8 ps in both modes | yes (r11) |
+| `in_*` budget, worst setup at SS / hold at FF | 380 ps from the mean clock arrival | +275.4 / +9.5 ps | +261.0 / +17.1 ps | yes |
+| `out_*` budget | 420 ps | +310.0 / +40.7 ps | +271.1 / +39.1 ps | yes |
+| `reg_*` budget | 5 ns on `ctl_clk` | inputs +4818.5 / +11.3 ps, outputs +4753.9 / +51.9 ps | inputs +4790.6 / +19.7 ps, outputs +4746.7 / +48.3 ps | yes |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 290.3 ps at SS, 248.6 ps at FF | no pin over (sign-off electrical, 13 of 13) | yes |
+| Buffer at every port | sign-off rule | every port | every port | yes |
+| Utilization | 56% | 55.93% | 56.09% | yes |
+| SLVT share | at most 32% of cells | 15.26% | 16.29% of 76,981 cells | yes |
+| Static IR drop per rail | at most 3%, fed at the M9 strap ends | 1.62% (11.3 mV at 85.8 mW) | 1.62% (11.4 mV at 86.1 mW) | yes |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | yes |
+| DRC, LVS, routing | no marker | 0, pass, 0 router markers | 0, pass, 0 router markers | yes |
 | Die area and outline | at most 27,337.5 um2, 3:2, wider than tall | 27,337.5 um2, 202.500 x 135.000 um | 27,337.5 um2, 202.500 x 135.000 um | yes |
-| Clock trees | insertion at most half the period, spread at most 15% | clk 305.1 to 365.8 ps at SS, spread 60.7 ps | clk 311.4 to 453.2 ps at SS at global route | yes |
-| Read ports closed | every group at SS, 5% OCV, extracted | every group, worst lane 2 coefficient read +38.4 ps ([doc/read_ports.rst](doc/read_ports.rst)) | not run | yes |
-| Lane throughput | 1000 per mille | 1000 | 1000 (bench on RTL) | yes |
-| Result latency | at most 9 cycles | 8 | 8 (bench on RTL) | yes |
-| Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 73,701 placed with taps | 68,629 synthesized, 69,168 placed with taps and spares | estimate low |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 95% | pass, 100% lines and branches, 100% and 95% (RTL) | yes |
-| Gate simulation, equivalence, RTL match, crossings | pass | pass | not run | yes |
-| Committed views equal the rebuilt ones | sign-off's rebuilt check | pass, LEF and three models | not run (views/ are release 1.0's) | yes |
-| Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | not run | yes |
-| Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | pass on RTL (`scripts/run_xprop.sh`) | yes |
-| Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail | not run | yes |
+| Clock trees | insertion at most half the period, spread at most 15% | clk 305.1 to 365.8 ps at SS, spread 60.7 ps | clk 309.4 to 363.7 ps at SS, spread 54.3 ps | yes |
+| Read ports closed | every group at SS, 5% OCV, extracted | every group, worst lane 2 coefficient read +38.4 ps ([doc/read_ports.rst](doc/read_ports.rst)) | every group, worst lane 3 coefficient read +88.8 ps | yes |
+| Lane throughput | 1000 per mille | 1000 | 1000 | yes |
+| Result latency | at most 9 cycles | 8 | 8 | yes |
+| Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 73,701 placed with taps | 68,621 synthesized, 76,981 placed with taps, spares, tree and repair | estimate low |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 95% | pass, 100% lines and branches, 100% and 95% | yes |
+| Gate simulation, equivalence, RTL match, crossings | pass | pass | pass | yes |
+| Committed views equal the rebuilt ones | sign-off's rebuilt check | pass, LEF and three models | pass with r14's own views in the checking clone (not committed) | yes |
+| Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | pass (`scripts/scan_shift.sh`) | yes |
+| Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | pass (`scripts/run_xprop.sh`) | yes |
+| Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail | pass at SS, TT and FF, 273 pins (faulty models not run) | yes |
 | Surviving mutant | killed or proved equivalent | proved equivalent (`make mutant-proof`) | the same survivor, proved equivalent (`make mutant-proof`) | yes |
 
 The r11 figures are from the record run and `make final-checks` in the
@@ -112,8 +117,8 @@ built.
 | Spare clusters | in the flow (`flow/spares.tcl`): 80 placed by the cells they reach and 24 at the lanes' link-word registers; r15: 1,040 cells, 1.29% of the cell area, 91.5% of the cells within 10 um of a cluster; `make check` counts them by kind and region and fails on a copy without a cluster |
 | Layout stages at one thread count | `LAYOUT_THREADS := 12` in the Makefile |
 | Digest of base and metal layers | `runs/release_1.0.digest`, `make digest-check`, failing on a moved cell and a moved wire (`tests/cases/digest_faults.py`) |
-| Hold repaired before detailed route | global route repairs hold with a 20 ps margin (r14: 4,293 hold buffers, +17.2 ps at FF on the estimate), so that the ECO needs no hold buffer and no second route |
-| ECO route that holds every other wire | `flow/eco.tcl` routes only the changed nets and falls back to the full reroute. On r11's repair 10.1 minutes against 161.5 (`runs/r11_held_route.rst`); on r13's repair it did not converge in three rounds (`runs/r13_release_1_1.rst`) |
+| Hold repaired before detailed route | global route repairs hold with a 20 ps margin (r14: 4,293 hold buffers, +17.2 ps at FF on the estimate); on the routed block only the chain heads behind the scan input ports fell short (-8.8 ps at FF, 3 hold buffers in the ECO) |
+| ECO route that holds every other wire | `flow/eco.tcl` routes only the changed nets and falls back to the full reroute. r14's ECO passed in one round (6 nets, 119 s); on r11's repair 10.1 minutes against 161.5 (`runs/r11_held_route.rst`); on r13's repair it did not converge in three rounds (`runs/r13_release_1_1.rst`) |
 | Parity change and its metal-only ECO | `eco/` (patches, spare mapping, held-wire layout ECO, `signoff/bcid_eco.toml`), written for the RTL and placement of commit ad2e25d. They run at commit 6e69136 (`make eco-bench`, `make eco-layout`) and are outside the build and CI since, because the patches do not apply to the current RTL. Not run on a routed database; the full-reroute fallback of review case E5 is not written |
 
 ## RTL freeze
@@ -132,12 +137,12 @@ report, a review or a failing test, named in its commit message.
 
 ## Open items
 
-- The current RTL is not signed off. Its release needs one `make signoff
-  NUM_THREADS=12` from a clean checkout and an empty build folder (r13's
-  detailed route took 266 minutes, so about five hours in all), the views
-  committed from that build, and the record and release runs of sign-off.
-  r14 is that layout with the earlier placement of the spare clusters; see
-  `runs/r14_peak_rule.rst` for the stage it reached.
+- The current RTL is not signed off. Its release needs the layout of the
+  current flow, its views committed, a record run of sign-off that replaces
+  release 1.0's `runs/signoff.csv`, and a release run; then one `make signoff
+  NUM_THREADS=12 SIGNOFF_FLAGS=--release` from a clean checkout. r14 took
+  about three hours from synthesis to views, with the router on 12 cores of
+  its own (108 minutes against 266 in r13, whose router shared the machine).
 - Hold at FF was +7.8 ps in both modes in release 1.0 (r11), above the
   +6 ps that the block keeps for integration. The global-route estimate at
   FF overstates the load of short nets (15 ps at an SRAM pin in r09, 7.3 ps
@@ -145,13 +150,16 @@ report, a review or a failing test, named in its commit message.
   repairs hold with a 20 ps margin, and the ECO repairs what is left on the
   routed database to +8 ps.
 - The ECO's held-wire route, which routes only the changed nets with every
-  other wire held, did not converge on r13's repair: after each round the
+  other wire held, passed in one round on r14 but did not converge on r13's
+  repair: after each round the
   check with every net regular found markers between the rerouted nets and
-  other signal nets (7, 6 and 8). A likely cause is that the held session
-  keeps the nets outside 10 um windows around the changed pins without
-  shapes (60,156 of them in r13), so the router cannot see them; this has
-  not been tested. The ECO falls back to routing every signal wire again
-  (161 minutes in r11).
+  other signal nets (7, 6 and 8). The router sees the held wires as special
+  wiring and does not check every spacing rule against them (corner spacing
+  on M3 in r11's trial), so those markers show only in the check; r13's
+  markers were not read by rule. Every new shape stays 1 um inside the
+  windows around the changed pins, or the session stops, so the nets held
+  without shapes outside the windows are not the cause. The ECO falls back
+  to routing every signal wire again (161 minutes in r11).
 - The ECO judges slew on the old wires before its reroute. It splits nets
   of eight or more loads with a pin above 90% of the limit; smaller nets
   are left, so a later ECO could still see a net cross the limit after the
