@@ -183,6 +183,12 @@ were::
    ports: reg_* outputs        33       4746.7         48.3
    ports: scan_in 0 to 7        8        282.2          9.2
 
+.. image:: r14_layout.png
+
+The picture (``runs/r14_layout.png``) was written from r14's final database
+by ``scripts/layout_picture.tcl`` (cells coloured by unit) and reduced to 256
+colours.
+
 What r14 leaves open: it is not the current flow's layout (its spare clusters
 were placed by the earlier rule, its input port buffers by the earlier
 connection, and its ECO database lacks the spare counts), so its views are

@@ -12,6 +12,8 @@ macro at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) with eight SRAM macros.
 
 ![Routed layout of release 1.0 (r11), cells coloured by unit](runs/layout.png)
 
+The routed layout of the current RTL (r14) is in `runs/r14_layout.png`.
+
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the review
 of the plan in [doc/design_review.rst](doc/design_review.rst).
