@@ -172,11 +172,11 @@ Area is the placed standard-cell area with taps, without the macros.
      - 69,168 placed, 52.64%
    * - r16 (``r14_peak_rule.rst``)
      - 4
-     - the current flow from r15's placement with the input port fix: tree,
-       global route, then detailed route, ECO, final stage and views
-     - +3.2 (global route)
+     - the current flow from r15's placement with the input port fix:
+       detailed route; stopped in the ECO's repair
+     - +10.1 (ECO extraction)
      - 0
-     - +11.9 at FF (global route)
+     - +7.0 at FF before the ECO's repair
      - 0
-     - 
+     - 0
      - 69,168 placed, 52.64%

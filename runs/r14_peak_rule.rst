@@ -239,3 +239,30 @@ passed (placement, constrained, exceptions, sdc).
      - 940 s
      - 587 s
      - 575 s
+
+Run r16: the current flow to detailed route
+-------------------------------------------
+
+r16 continued r15's placement, made again with the input port fix (same cell
+count and utilization, ``make check`` 84 of 84, early sign-off and
+``scripts/scan_shift.sh`` on the placed database passing), through the tree
+and global route at 12 threads on three cores, then the detailed route at
+12 threads on 12 cores of its own::
+
+   groute: SS worst setup 3.2 ps, worst hold 37.9 ps
+   groute: FF worst setup 314.8 ps, worst hold 11.9 ps
+   [INFO DRT-0199]   Number of violations = 20717.
+   [INFO DRT-0199]   Number of violations = 2954.
+   [INFO DRT-0199]   Number of violations = 2237.
+   [INFO DRT-0199]   Number of violations = 67.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   droute: routed in 6852 s
+   eco: before repair, worst setup 10.1 ps, hold 7.0 ps
+   eco: after Vt swaps, worst setup 10.1 ps, hold 7.0 ps, 2 slew faults, 0 ports without a buffer
+
+The router ended clean in 114 minutes (peak 32.6 GB). The ECO found hold at
+FF 1 ps under its 8 ps aim and two pins over its slew bound, and was
+repairing them when the session's time for runs ran out, so r16's ECO,
+final stage, views and sign-off have not run.
