@@ -145,6 +145,10 @@ report, a review or a failing test, named in its commit message.
   NUM_THREADS=12 SIGNOFF_FLAGS=--release` from a clean checkout. r14 took
   about three hours from synthesis to views, with the router on 12 cores of
   its own (108 minutes against 266 in r13, whose router shared the machine).
+  r16, the current flow's layout, routed clean in 114 minutes; its ECO found
+  +7.0 ps of hold at FF and two slew pins and had not finished its repair
+  when the run stopped, so its final stage, views and sign-off have not run
+  (`runs/r14_peak_rule.rst`).
 - Hold at FF was +7.8 ps in both modes in release 1.0 (r11), above the
   +6 ps that the block keeps for integration. The global-route estimate at
   FF overstates the load of short nets (15 ps at an SRAM pin in r09, 7.3 ps
