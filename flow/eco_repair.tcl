@@ -135,13 +135,6 @@ puts "eco: [llength $locked] cells locked"
 buffer_bare_ports
 global_connect
 
-# Repair slew and capacitance only where a Liberty limit is broken
-# The margins of the earlier stages are not applied again here. On a routed block, buffers that repair_design adds
-# for margin alone stopped the resizer (RSZ-0074, a new net that the incremental global route had not reached).
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-  repair_design
-}
-
 # Split nets whose far loads come near the slew limit
 # On a routed block the edge at a far load of a wide net is made in the wire's resistance, and a full reroute can
 # make it worse: net3884 (63 loads, BUFx10, 10.8 ps at its driver) had 296.8 ps at FF on r09's wires and 323.7 ps
@@ -195,6 +188,74 @@ foreach net_name [dict keys $split_nets] {
     [llength $loads] $split_count $x $y]
 }
 puts "eco: $split_count nets split, [sta::max_slew_violation_count] slew faults left"
+
+# Size up the driver of a net that still breaks the slew limit
+# A net with few loads can break the limit at its driver: r16's _007764_ (an SDFHx1 output with three loads) had
+# 318.5 ps at the driver and 321.1 ps at its far load at SS, against 320 ps. repair_design stopped with RSZ-0074 on
+# that database on another net (net787, whose global route the incremental router did not rebuild), so the driver
+# takes the next drive strength of its own family and Vt, which keeps its function and pins. Its place is legalized
+# below with every other resized cell.
+proc larger_master {name} {
+  if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_[A-Z]+)$} $name -> stem drive tail]} {
+    return ""
+  }
+  for {set next [expr {$drive + 1}]} {$next <= $drive + 4} {incr next} {
+    set cells [get_lib_cells -quiet */$stem$next$tail]
+    if {[llength $cells] && ![get_property [lindex $cells 0] dont_use]} {
+      return $stem$next$tail
+    }
+  }
+  return ""
+}
+set sized 0
+foreach pass {1 2} {
+  if {[sta::max_slew_violation_count] == 0} {
+    break
+  }
+  # The pins come from the slew report, since a pin carries no slew limit as a property
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set fault_nets {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set pin_object [get_pins -quiet $pin]
+    if {![llength $pin_object]} {
+      set pin_object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {[llength $pin_object] != 1} {
+      error "eco: slew report pin $pin not found"
+    }
+    dict set fault_nets [get_full_name [get_nets -of_objects $pin_object]] 1
+  }
+  if {![dict size $fault_nets]} {
+    error "eco: [sta::max_slew_violation_count] slew faults counted, but no pin read from the slew report"
+  }
+  foreach net_name [dict keys $fault_nets] {
+    set drivers [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      puts "eco: $net_name has [llength $drivers] drivers, not sized"
+      continue
+    }
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    set larger [larger_master $master]
+    if {$larger eq ""} {
+      puts "eco: $net_name driver [get_full_name $cell] ($master) has no larger drive"
+      continue
+    }
+    replace_cell $cell $larger
+    incr sized
+    puts "eco: $net_name driver [get_full_name $cell] $master to $larger"
+  }
+}
+puts "eco: $sized drivers sized up, [sta::max_slew_violation_count] slew faults left"
+
+# Repair what is left with the resizer, only where a Liberty limit is broken
+# The margins of the earlier stages are not applied again here. On a routed block, buffers that repair_design adds
+# for margin alone stopped the resizer (RSZ-0074, a new net that the incremental global route had not reached).
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+}
 
 # Repair setup and hold
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
