@@ -263,6 +263,65 @@ and global route at 12 threads on three cores, then the detailed route at
    eco: after Vt swaps, worst setup 10.1 ps, hold 7.0 ps, 2 slew faults, 0 ports without a buffer
 
 The router ended clean in 114 minutes (peak 32.6 GB). The ECO found hold at
-FF 1 ps under its 8 ps aim and two pins over its slew bound, and was
-repairing them when the session's time for runs ran out, so r16's ECO,
-final stage, views and sign-off have not run.
+FF 1 ps under its 8 ps aim and two pins over the slew limit at SS, 321.1 ps
+against 320 ps, both loads of ``_007764_``, the output of lane 0's
+``s1_raw[3]_reg`` (SDFHx1, three loads, 318.5 ps at the driver). The net
+split rule needs eight loads, and ``repair_design`` stopped with RSZ-0074 on
+another net (``net787``). The ECO now sizes up the driver of a net that
+still breaks the limit (commit b4c5bed)::
+
+   eco: _007764_ driver g_lane[0].u_lane.s1_raw[3]_reg SDFHx1_ASAP7_75t_R to SDFHx2_ASAP7_75t_R
+   eco: 1 drivers sized up, 0 slew faults left
+   eco: repaired in 85 s, worst setup 10.1 ps, hold 13.3 ps
+   eco: 7 nets to route with every other wire held, wrote build/bcid/8_eco_patched.def
+   eco: held-wire route passed in round 2, 346 s, design_is_routed passes, every other wire held, wrote build/bcid/8_eco.odb
+   final: SS worst setup 10.0 ps, worst hold 41.6 ps
+   final: FF worst setup 322.5 ps, worst hold 13.3 ps
+
+Sign-off of r16
+---------------
+
+The views written by ``make views`` were committed (2a853e0). In a clean
+clone of 2a853e0 beside the locked limits, ``signoff run signoff/bcid.toml
+--record -j 12`` ended with SIGNOFF PASS (29 checks passed; frozen,
+antenna, levels, faults and record not applicable) and wrote
+``runs/signoff.csv`` (87ad36c). In a clean clone of 87ad36c, ``signoff run
+signoff/bcid.toml --release -j 12`` ended with::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bcid: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Figures of that run (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r16
+   * - Setup at SS / TT / FF, ``func``
+     - +10.0 / +229.2 / +322.5 ps (worst: lane 1 ``s0_channel[3]`` to ``coef_index[5]``)
+   * - Hold at SS / TT / FF, ``func`` and ``shift``
+     - +41.6 / +27.7 / +13.4 ps (worst at FF: ``scan_in[5]`` to lane 0 ``s5_channel[1]`` SI)
+   * - Worst slew, capacitance
+     - 257.8 ps at SS, 254.7 ps at FF; 11.8 fF of 23.04
+   * - Utilization, placed cells
+     - 56.14%, 77,142
+   * - IR drop
+     - 1.62% (11.4 mV, VSS) at 86.1 mW
+   * - Wire length, vias
+     - 443,539 um (M2 to M7), 760,675
+   * - Timed endpoints
+     - 56,022
+
+The project's own checks, ``make final-checks`` in the same clone:
+``scripts/run_xprop.sh`` passed (and failed on its faulty copy),
+``scripts/scan_shift.sh`` shifted every one of the nine chains with 0 wrong
+bits, ``scripts/check_floorplan.tcl`` passed 84 of 84 (utilization 56.14%,
+SLVT in 16.24% of 77,142 cells), and ``scripts/check_clock_tree.tcl``
+passed: clk 285.0 to 362.9 ps at SS (spread 77.9 ps, at most 141.1),
+ctl_clk 108.6 to 115.9 ps.
+
+.. image:: r16_layout.png
+
+The picture (``runs/r16_layout.png``) was written from r16's final database
+by ``scripts/layout_picture.tcl`` and reduced to 256 colours.
