@@ -5,10 +5,11 @@ The block is handed over as one flat ASAP7 macro, 202.500 x 135.000 um, with
 signals on M2 to M7 and its supply on M9 straps. ``make views`` writes every
 view into ``build/bcid/views`` from the final database, and the abstract and
 timing models are committed in ``views/``. The views and the figures here come
-from run r11 (``runs/r11_release.rst``; layout built at commit 4cb1a5f, views
-committed at 1b53ade), the released layout, unless a section names another
-source. r11 passed sign-off (SIGNOFF PASS, recorded in ``runs/signoff.csv``)
-with +17.3 ps of setup at SS and +7.8 ps of hold at FF in both modes.
+from run r16 (``runs/r14_peak_rule.rst``; views committed at 2a853e0), the
+layout of release 1.1, unless a section names another source. r16 passed
+sign-off (SIGNOFF PASS, record and release runs, recorded in
+``runs/signoff.csv``) with +10.0 ps of setup at SS and +13.4 ps of hold at FF
+in both modes.
 
 Views
 -----
@@ -91,9 +92,9 @@ check.
 
 With the block's derates, hold at the block's pins read better from the
 models than in flat timing by the following amounts, worst input against
-worst input and worst output against worst output, on the r11 layout
+worst input and worst output against worst output, on the r16 layout
 (``make views-check`` in ``make final-checks``). Single pins differ by up to
-13.9 ps at FF. Leave that much hold
+13.7 ps at FF and 22.5 ps at SS. Leave that much hold
 margin at the pins when you time the top with the models, or time hold at the
 top flat.
 
@@ -105,13 +106,13 @@ top flat.
      - TT
      - FF
    * - inputs
-     - +19.9 ps
-     - +14.9 ps
-     - +12.1 ps
+     - +18.3 ps
+     - +13.8 ps
+     - +11.2 ps
    * - outputs
-     - +12.5 ps
-     - +8.7 ps
-     - +6.5 ps
+     - +11.2 ps
+     - +7.6 ps
+     - +5.2 ps
 
 The resets are not compared, because they are asynchronous and bounded in the
 block by ``set_max_delay``, which the model writes as a setup value only.
@@ -133,17 +134,17 @@ late at each register's active edge:
      - TT
      - FF
    * - ``clk`` (west pin)
-     - 341 ps
-     - 257 ps
-     - 209 ps
+     - 337 ps
+     - 253 ps
+     - 206 ps
    * - ``ctl_clk`` (north pin)
      - 112 ps
      - 83 ps
      - 67 ps
 
-At SS the ``clk`` registers lie between 305.1 and 365.8 ps (r11; r08 304.6
-to 366.0 ps), and its 180 port registers between 26.5 ps before and 18.3 ps
-after the mean (``scripts/clock_report.tcl``).
+At SS the ``clk`` registers lie between 285.0 and 362.9 ps (r16), and its
+178 port registers between 7.2 ps before and 12.7 ps after the mean
+(``scripts/clock_report.tcl``).
 
 Port timing
 -----------
@@ -175,7 +176,7 @@ may use up to that much more than the budget.
      - ``ctl_clk``
      - 5 ns
 
-The windows left on the r11 layout (``scripts/port_windows.tcl``, part of
+The windows left on the r16 layout (``scripts/port_windows.tcl``, part of
 ``make timing-routed``):
 
 .. list-table::
@@ -187,39 +188,39 @@ The windows left on the r11 layout (``scripts/port_windows.tcl``, part of
      - Hold at FF
    * - ``in_*``
      - 72
-     - +275.4 ps
-     - +9.5 ps
+     - +240.4 ps
+     - +25.1 ps
    * - ``out_*``
      - 92
-     - +310.0 ps
-     - +40.7 ps
+     - +266.4 ps
+     - +43.5 ps
    * - ``reg_*`` inputs
      - 50
-     - +4818.5 ps
-     - +11.3 ps
+     - +4798.8 ps
+     - +19.8 ps
    * - ``reg_*`` outputs
      - 33
-     - +4753.9 ps
-     - +51.9 ps
+     - +4748.4 ps
+     - +48.9 ps
    * - ``scan_in`` 0 to 7
      - 8
-     - +277.0 ps
-     - +9.2 ps
+     - +250.5 ps
+     - +13.3 ps
    * - ``scan_out`` 0 to 7
      - 8
-     - +233.8 ps
-     - +52.6 ps
+     - +237.2 ps
+     - +65.3 ps
    * - ``scan_in[8]``
      - 1
-     - +4807.7 ps
-     - +25.8 ps
+     - +4803.4 ps
+     - +28.5 ps
    * - ``scan_out[8]``
      - 1
-     - +4728.3 ps
-     - +95.3 ps
+     - +4741.9 ps
+     - +92.8 ps
 
 Hold at the inputs counts from a minimum input delay of 0 at the mean clock
-arrival, so the top must not change an input more than 9.2 ps before that
+arrival, so the top must not change an input more than 13.3 ps before that
 arrival.
 
 Every signal port has a buffer just inside the block, so the load that a port
@@ -230,9 +231,9 @@ Power
 
 VDD and VSS are the block's M9 straps, 5.6 um apart. Join them to the chip
 grid at their north and south ends, where the block's static IR drop was
-computed: 1.62% (11.3 mV) at 85.8 mW of workload power at TT (r08, r10 and r11 alike). The drop of the chip
+computed: 1.62% (11.4 mV) at 86.1 mW of workload power at TT (r16; r11 11.3 mV at 85.8 mW). The drop of the chip
 grid adds to the block's own, so the chip grid may drop at most
-1.38% (9.7 mV) from the bumps to those strap ends to keep the sum within the
+1.38% (9.6 mV) from the bumps to those strap ends to keep the sum within the
 3% of the specification. The SRAMs' power is an estimate (3.0 mW for each
 histogram RAM and 2.0 mW for each history RAM), because their views carry no
 power figures.
@@ -312,7 +313,7 @@ port.
 Spare cells
 -----------
 
-From release 1.1 the block carries spare cells, so that a late functional
+The block carries spare cells, so that a late functional
 change can be made on the metal layers alone. Each cluster holds the cells
 below, with every input tied low through its own tie cell and every output
 open. The gates are LVT, like the lane datapath, because a metal-only change
@@ -361,10 +362,11 @@ of a link word lands there. The spare flops are clocked from the ungated
 ``clk`` tree, with D tied low and SE on ``scan_en``, and the scan stitch puts
 them on the core chains like any other flop.
 
-The placement of the current RTL and flow (run r15) holds 104 clusters: 80
-placed by reach and 24 at the link-word registers, 1,040 cells and 124.3 um2,
-which is 1.29% of the standard-cell area. 91.5% of the cells stand within
-10 um of a cluster, and the farthest 32.1 um from one. Each lane's ``s1_raw`` register is placed one
+The release-1.1 layout (run r16) holds 104 clusters: 80 placed by reach and
+24 at the link-word registers, 1,040 cells and 124.3 um2, which is 1.18% of
+the routed cell area (1.29% at placement, run r15). 91.3% of the cells stand
+within 10 um of a cluster, and the farthest 32.1 um from one
+(``scripts/check_floorplan.tcl`` on the final database). Each lane's ``s1_raw`` register is placed one
 row above its ``s1_pedestal`` register, so that a change in front of the
 sample register finds the pedestal read and a cluster within about 15 um.
 
@@ -391,17 +393,18 @@ power and IR drop, and the hold requirement of 50 ps at each SRAM input.
 Known limits
 ------------
 
-* Hold at FF is +7.8 ps in both modes on sign-off's extraction (r11), at a
-  scan input of the register file, above the +6 ps that the block keeps for
+* Hold at FF is +13.4 ps in both modes on sign-off's extraction (r16), at
+  ``scan_in[5]``'s first flop in lane 0, above the +6 ps that the block keeps for
   integration but not by much more. Hold at the block's pins can read worse
   at a flat top than in the block alone; the views check measures that
   difference for the models (see Models against the layout).
-* Any ECO on this block reroutes every signal wire (161 minutes on 12
-  threads in r11); a reroute that keeps the unchanged wires has not
-  converged. An ECO that moves wires can raise the slew of long nets, so
-  the ECO splits every net with eight or more loads and a pin above 90% of
-  the slew limit before it reroutes.
-* Hold at the block's pins reads up to 19.9 ps optimistic from the timing
+* An ECO on this block first routes only the changed nets with every other
+  wire held (r16: 7 nets in two rounds, 346 s) and falls back to rerouting
+  every signal wire (161 minutes on 12 threads in r11) when that fails. An
+  ECO that moves wires can raise the slew of long nets, so the ECO splits
+  every net with eight or more loads and a pin above 90% of the slew limit,
+  and sizes up the driver of a smaller net over the limit, before it routes.
+* Hold at the block's pins reads up to 18.3 ps optimistic from the timing
   models with derates (see Models against the layout). Time hold at the top
   flat, with ``bcid.v`` and the SPEF, or leave that margin.
 * Every figure that rests on the SRAMs' typical views is an estimate.

@@ -173,10 +173,11 @@ Area is the placed standard-cell area with taps, without the macros.
    * - r16 (``r14_peak_rule.rst``)
      - 4
      - the current flow from r15's placement with the input port fix:
-       detailed route; stopped in the ECO's repair
-     - +10.1 (ECO extraction)
+       detailed route, ECO (one driver sized, held-wire route), final,
+       views; release 1.1, SIGNOFF PASS (record and release runs)
+     - +10.0 (sign-off)
      - 0
-     - +7.0 at FF before the ECO's repair
+     - +13.4 at FF (sign-off)
      - 0
      - 0
-     - 69,168 placed, 52.64%
+     - 77,142 placed, 56.14%

@@ -319,7 +319,12 @@ The project's own checks, ``make final-checks`` in the same clone:
 bits, ``scripts/check_floorplan.tcl`` passed 84 of 84 (utilization 56.14%,
 SLVT in 16.24% of 77,142 cells), and ``scripts/check_clock_tree.tcl``
 passed: clk 285.0 to 362.9 ps at SS (spread 77.9 ps, at most 141.1),
-ctl_clk 108.6 to 115.9 ps.
+ctl_clk 108.6 to 115.9 ps. ``make views-check`` passed at SS, TT and FF (273 pins) and
+failed on both faulty models, ``make timing-routed`` closed every read-port
+group (worst lane 2 coefficient read +75.6 ps, doc/read_ports.rst) and every
+port window (``in_*`` +240.4 / +25.1 ps, ``out_*`` +266.4 / +43.5 ps), and
+``make digest-check`` wrote ``runs/release_1.1.digest`` and failed on the
+moved cell and the moved wire. The whole target ended with exit status 0.
 
 .. image:: r16_layout.png
 

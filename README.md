@@ -10,9 +10,9 @@ periodically moves each channel to its fullest bin, which selects the filter
 coefficients that the channel uses. The block is hardened as one flat ASAP7
 macro at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) with eight SRAM macros.
 
-![Routed layout of release 1.0 (r11), cells coloured by unit](runs/layout.png)
+![Routed layout of release 1.1 (r16), cells coloured by unit](runs/r16_layout.png)
 
-The routed layout of the current RTL (r14) is in `runs/r14_layout.png`.
+The routed layout of release 1.0 (r11) is in `runs/layout.png`.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), and the review
@@ -20,60 +20,75 @@ of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Release 1.0 (tag `v1.0`, layout **r11**, `runs/r11_release.rst`) is the
-last signed-off layout. The RTL has changed since: a tagged pulse is placed
-on the largest of its three central samples (commit 561cabe;
-doc/specification.rst, Ratio unit and pileup), so that phase selection moves
-a channel whose coefficient set does not match its pulses. With release
-1.0's rule such a channel could keep its index for good. **The current RTL
-and flow are not signed off.** Their first layout, **r14**
-(`runs/r14_peak_rule.rst`), passed 29 sign-off checks in a clone of commit
-6a8390b and failed only the record, which still holds release 1.0's figures
-(56,022 timed endpoints against 59,850 recorded, since the new RTL has fewer
-registers). The r14 column gives its figures from that run and the
-project's own scripts. r14 is not quite the current flow's layout: three flow
-fixes followed it (the spare clusters' placement, the connection of input
-port buffers, and the spare counts through the ECO), so its views are not
-committed.
+Release 1.1 (layout **r16**, `runs/r14_peak_rule.rst`) is the signed-off
+layout of the current RTL, in which a tagged pulse is placed on the largest
+of its three central samples (doc/specification.rst, Ratio unit and pileup),
+so that phase selection moves a channel whose coefficient set does not match
+its pulses. Its figures come from the release run of sign-off in a clean
+clone of commit 87ad36c and from `make final-checks` in the same clone.
+Release 1.0 (tag `v1.0`, layout **r11**, `runs/r11_release.rst`) was built
+from the earlier RTL, with which such a channel could keep its index for
+good; its column stays for comparison.
 
-| Target | Specification | r11 (release 1.0, SIGNOFF PASS) | r14 (current RTL, not signed off) | Met by r11 |
+| Target | Specification | r16 (release 1.1, SIGNOFF PASS) | r11 (release 1.0, SIGNOFF PASS) | Met by r16 |
 |---|---|---|---|---|
-| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +17.3 ps (TT +217.4, FF +316.1) | +8.9 ps (TT +220.5, FF +312.1) | yes |
-| Hold at SS, TT and FF, `func` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | +26.9 / +14.7 / +8.8 ps | yes |
-| Hold at SS, TT and FF, `shift` mode | 8 ps uncertainty | +15.1 / +11.3 / +7.8 ps | +26.9 / +14.7 / +8.8 ps | yes |
-| Hold margin kept for integration | at least +6 ps at FF in both modes | +7.8 ps in both modes | +8.8 ps in both modes | yes (r11) |
-| `in_*` budget, worst setup at SS / hold at FF | 380 ps from the mean clock arrival | +275.4 / +9.5 ps | +261.0 / +17.1 ps | yes |
-| `out_*` budget | 420 ps | +310.0 / +40.7 ps | +271.1 / +39.1 ps | yes |
-| `reg_*` budget | 5 ns on `ctl_clk` | inputs +4818.5 / +11.3 ps, outputs +4753.9 / +51.9 ps | inputs +4790.6 / +19.7 ps, outputs +4746.7 / +48.3 ps | yes |
-| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 290.3 ps at SS, 248.6 ps at FF | no pin over (sign-off electrical, 13 of 13) | yes |
+| Clock at SS, setup | 941 ps, 28 ps uncertainty, 5% OCV | +10.0 ps (TT +229.2, FF +322.5) | +17.3 ps (TT +217.4, FF +316.1) | yes |
+| Hold at SS, TT and FF, `func` mode | 8 ps uncertainty | +41.6 / +27.7 / +13.4 ps | +15.1 / +11.3 / +7.8 ps | yes |
+| Hold at SS, TT and FF, `shift` mode | 8 ps uncertainty | +41.6 / +27.7 / +13.4 ps | +15.1 / +11.3 / +7.8 ps | yes |
+| Hold margin kept for integration | at least +6 ps at FF in both modes | +13.4 ps in both modes | +7.8 ps in both modes | yes |
+| `in_*` budget, worst setup at SS / hold at FF | 380 ps from the mean clock arrival | +240.4 / +25.1 ps | +275.4 / +9.5 ps | yes |
+| `out_*` budget | 420 ps | +266.4 / +43.5 ps | +310.0 / +40.7 ps | yes |
+| `reg_*` budget | 5 ns on `ctl_clk` | inputs +4798.8 / +19.8 ps, outputs +4748.4 / +48.9 ps | inputs +4818.5 / +11.3 ps, outputs +4753.9 / +51.9 ps | yes |
+| Slew, capacitance | Liberty and SDC limits | no pin over; worst slew 257.8 ps at SS, 254.7 ps at FF | no pin over; worst slew 290.3 ps at SS, 248.6 ps at FF | yes |
 | Buffer at every port | sign-off rule | every port | every port | yes |
-| Utilization | 56% | 55.93% | 56.09% | yes |
-| SLVT share | at most 32% of cells | 15.26% | 16.29% of 76,981 cells | yes |
-| Static IR drop per rail | at most 3%, fed at the M9 strap ends | 1.62% (11.3 mV at 85.8 mW) | 1.62% (11.4 mV at 86.1 mW) | yes |
+| Utilization | 56% | 56.14% | 55.93% | yes |
+| SLVT share | at most 32% of cells | 16.24% of 77,142 cells | 15.26% | yes |
+| Static IR drop per rail | at most 3%, fed at the M9 strap ends | 1.62% (11.4 mV at 86.1 mW) | 1.62% (11.3 mV at 85.8 mW) | yes |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | yes |
 | DRC, LVS, routing | no marker | 0, pass, 0 router markers | 0, pass, 0 router markers | yes |
 | Die area and outline | at most 27,337.5 um2, 3:2, wider than tall | 27,337.5 um2, 202.500 x 135.000 um | 27,337.5 um2, 202.500 x 135.000 um | yes |
-| Clock trees | insertion at most half the period, spread at most 15% | clk 305.1 to 365.8 ps at SS, spread 60.7 ps | clk 309.4 to 363.7 ps at SS, spread 54.3 ps | yes |
-| Read ports closed | every group at SS, 5% OCV, extracted | every group, worst lane 2 coefficient read +38.4 ps ([doc/read_ports.rst](doc/read_ports.rst)) | every group, worst lane 3 coefficient read +88.8 ps | yes |
+| Clock trees | insertion at most half the period, spread at most 15% | clk 285.0 to 362.9 ps at SS, spread 77.9 ps | clk 305.1 to 365.8 ps at SS, spread 60.7 ps | yes |
+| Read ports closed | every group at SS, 5% OCV, extracted | every group, worst lane 2 coefficient read +75.6 ps ([doc/read_ports.rst](doc/read_ports.rst)) | every group, worst lane 2 coefficient read +38.4 ps ([doc/read_ports.rst](doc/read_ports.rst)) | yes |
 | Lane throughput | 1000 per mille | 1000 | 1000 | yes |
 | Result latency | at most 9 cycles | 8 | 8 | yes |
-| Size | about 50,000 placed cells (estimate) | 69,421 synthesized, 73,701 placed with taps | 68,621 synthesized, 76,981 placed with taps, spares, tree and repair | estimate low |
+| Size | about 50,000 placed cells (estimate) | 68,621 synthesized, 77,142 placed with taps, spares, tree and repair | 69,421 synthesized, 73,701 placed with taps | estimate low |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 95% | pass, 100% lines and branches, 100% and 95% | yes |
 | Gate simulation, equivalence, RTL match, crossings | pass | pass | pass | yes |
-| Committed views equal the rebuilt ones | sign-off's rebuilt check | pass, LEF and three models | pass with r14's own views in the checking clone (not committed) | yes |
+| Committed views equal the rebuilt ones | sign-off's rebuilt check | pass, LEF and three models | pass, LEF and three models | yes |
 | Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | pass (`scripts/scan_shift.sh`) | yes |
 | Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | pass (`scripts/run_xprop.sh`) | yes |
-| Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail | pass at SS, TT and FF, 273 pins (faulty models not run) | yes |
-| Surviving mutant | killed or proved equivalent | proved equivalent (`make mutant-proof`) | the same survivor, proved equivalent (`make mutant-proof`) | yes |
+| Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail | pass at SS, TT and FF, 273 pins; both faulty models fail | yes |
+| Surviving mutant | killed or proved equivalent | the same survivor as release 1.0, proved equivalent (`make mutant-proof`, run on this RTL for r14) | proved equivalent (`make mutant-proof`) | yes |
 
-The r11 figures are from the record run and `make final-checks` in the
-clean clone of 1b53ade (runs/r11_release.rst). The design is flat, so the
+The r16 figures are from the release run and `make final-checks` in the
+clean clone of 87ad36c (runs/r14_peak_rule.rst, Sign-off of r16); the r11
+figures from the record run and `make final-checks` in the clean clone of
+1b53ade (runs/r11_release.rst). The design is flat, so the
 sign-off run's timing is already flat timing.
 
 The one control mutant that the bench leaves alive inverts the load enable of
 `minimum_target_q` in `bcid_core_regs`. The target is read only two cycles
 after the access starts, and the register port starts no access in between,
 so no input can make it visible. `make mutant-proof` proves this with SBY.
+
+## Release 1.1
+
+Release 1.1 is the r16 layout of the current RTL. Its views were committed
+at 2a853e0 and the record run's figures at 87ad36c. The sign-off run with
+`--release` (`signoff run signoff/bcid.toml --release --out DIR -j 12`), in
+a clean clone of 87ad36c beside the locked limits, ended with **SIGNOFF
+PASS** (30 checks passed; frozen, antenna, levels and faults not
+applicable), and its record check found all 18 figures within tolerance of
+`runs/signoff.csv`. `make final-checks` in the same clone passed, and the
+layout digest of its final DEF and GDS is `runs/release_1.1.digest`
+(written by `scripts/layout_digest.py`). The tag `v1.1` marks the commit
+that adds this section; it changes only the README, doc/ and runs/ against
+87ad36c.
+
+To rebuild: `make signoff NUM_THREADS=12 SIGNOFF_FLAGS=--release` from a
+clean checkout of `v1.1`. r16's stages ran at 12 threads; detailed route took
+114 minutes on 12 cores of its own, and the ECO's held-wire route 6 minutes.
+A rebuild from an empty build folder has not been run for r16.
 
 ## Release 1.0
 
@@ -109,10 +124,11 @@ The flow adds spare clusters after global placement, so that a late
 functional change can be made on the metal layers alone (doc/integration.rst,
 Spare cells). The parity change request, in which a sample whose link word
 fails odd parity is replaced by its channel's pedestal (doc/specification.rst,
-Parity errors), was prepared as the first such change, for a release 1.1
-built from release 1.0's RTL. Neither release 1.1 nor release 1.2 has been
-made, and the RTL has changed since, so that work is kept but no longer
-built.
+Parity errors), was prepared as the first such change, for releases built from release
+1.0's RTL (planned then as 1.1 with spares and 1.2 with the change; run
+r13's record keeps that name). Neither was made, the RTL has changed since,
+and the name 1.1 went to the current RTL's layout, so that work is kept but
+no longer built.
 
 | Item | State |
 |---|---|
@@ -120,7 +136,7 @@ built.
 | Layout stages at one thread count | `LAYOUT_THREADS := 12` in the Makefile |
 | Digest of base and metal layers | `runs/release_1.0.digest`, `make digest-check`, failing on a moved cell and a moved wire (`tests/cases/digest_faults.py`) |
 | Hold repaired before detailed route | global route repairs hold with a 20 ps margin (r14: 4,293 hold buffers, +17.2 ps at FF on the estimate); on the routed block only the chain heads behind the scan input ports fell short (-8.8 ps at FF, 3 hold buffers in the ECO) |
-| ECO route that holds every other wire | `flow/eco.tcl` routes only the changed nets and falls back to the full reroute. r14's ECO passed in one round (6 nets, 119 s); on r11's repair 10.1 minutes against 161.5 (`runs/r11_held_route.rst`); on r13's repair it did not converge in three rounds (`runs/r13_release_1_1.rst`) |
+| ECO route that holds every other wire | `flow/eco.tcl` routes only the changed nets and falls back to the full reroute. r14's ECO passed in one round (6 nets, 119 s), r16's in two (7 nets, 346 s); on r11's repair 10.1 minutes against 161.5 (`runs/r11_held_route.rst`); on r13's repair it did not converge in three rounds (`runs/r13_release_1_1.rst`) |
 | Parity change and its metal-only ECO | `eco/` (patches, spare mapping, held-wire layout ECO, `signoff/bcid_eco.toml`), written for the RTL and placement of commit ad2e25d. They run at commit 6e69136 (`make eco-bench`, `make eco-layout`) and are outside the build and CI since, because the patches do not apply to the current RTL. Not run on a routed database; the full-reroute fallback of review case E5 is not written |
 
 ## RTL freeze
@@ -139,25 +155,18 @@ report, a review or a failing test, named in its commit message.
 
 ## Open items
 
-- The current RTL is not signed off. Its release needs the layout of the
-  current flow, its views committed, a record run of sign-off that replaces
-  release 1.0's `runs/signoff.csv`, and a release run; then one `make signoff
-  NUM_THREADS=12 SIGNOFF_FLAGS=--release` from a clean checkout. r14 took
-  about three hours from synthesis to views, with the router on 12 cores of
-  its own (108 minutes against 266 in r13, whose router shared the machine).
-  r16, the current flow's layout, routed clean in 114 minutes; its ECO found
-  +7.0 ps of hold at FF and two slew pins and had not finished its repair
-  when the run stopped, so its final stage, views and sign-off have not run
-  (`runs/r14_peak_rule.rst`).
-- Hold at FF was +7.8 ps in both modes in release 1.0 (r11), above the
-  +6 ps that the block keeps for integration. The global-route estimate at
-  FF overstates the load of short nets (15 ps at an SRAM pin in r09, 7.3 ps
-  between global route and the routed block in r13), so global route now
-  repairs hold with a 20 ps margin, and the ECO repairs what is left on the
-  routed database to +8 ps.
+- The release-1.1 layout was not rebuilt from an empty build folder; its
+  stages ran once, the ECO from r16's routed database after a fix to its
+  slew repair (commit b4c5bed).
+- Hold at FF is +13.4 ps in both modes in release 1.1 (r16; +7.8 ps in
+  release 1.0), above the +6 ps that the block keeps for integration. The
+  global-route estimate at FF overstates the load of short nets (15 ps at an
+  SRAM pin in r09, 7.3 ps between global route and the routed block in r13),
+  so global route repairs hold with a 20 ps margin, and the ECO repairs what
+  is left on the routed database to +8 ps.
 - The ECO's held-wire route, which routes only the changed nets with every
-  other wire held, passed in one round on r14 but did not converge on r13's
-  repair: after each round the
+  other wire held, passed in one round on r14 and in two on r16 but did not
+  converge on r13's repair: after each round the
   check with every net regular found markers between the rerouted nets and
   other signal nets (7, 6 and 8). The router sees the held wires as special
   wiring and does not check every spacing rule against them (corner spacing
@@ -167,9 +176,12 @@ report, a review or a failing test, named in its commit message.
   without shapes outside the windows are not the cause. The ECO falls back
   to routing every signal wire again (161 minutes in r11).
 - The ECO judges slew on the old wires before its reroute. It splits nets
-  of eight or more loads with a pin above 90% of the limit; smaller nets
-  are left, so a later ECO could still see a net cross the limit after the
-  reroute (in r11 none did: no pin above 288 ps at FF).
+  of eight or more loads with a pin above 90% of the limit, and gives the
+  driver of a smaller net that breaks the limit the next drive of its
+  family (r16: one SDFHx1 to SDFHx2). A net just under the limit is left,
+  so a later ECO could still see one cross it after the reroute.
+- In release 1.1 the worst setup endpoint is `coef_index[5]`, +10.0 ps at
+  SS from lane 1's `s0_channel[3]`; that path was not read cell by cell.
 - In release 1.0, what limits setup is recorded, not changed
   (runs/r09_hold_eco.rst). The worst endpoint (+17.3 ps at SS in r11) is a phase clock-gate enable in
   lane 2's configuration. The gate's clock pin is reached 138 ps before the
@@ -181,8 +193,9 @@ report, a review or a failing test, named in its commit message.
   select buffered to about 60 mux inputs, and the crossing from the
   register file to lane 2. Each fix needs a new placement and route; with
   every endpoint met, none was made.
-- Hold at the block's pins reads up to 19.9 ps optimistic from the timing
-  models with derates (r11 layout, inputs at SS; see doc/integration.rst).
+- Hold at the block's pins reads up to 18.3 ps optimistic from the timing
+  models with derates, worst input against worst input at SS (r16; 19.9 ps
+  on r11), and up to 22.5 ps at a single pin (see doc/integration.rst).
 - The size estimate of 50,000 placed cells was low by about 40% at four lanes
   (doc/design_review.rst, L1).
 - The mutant proof starts from zeros, at four lanes; power-up without a reset
