@@ -245,13 +245,19 @@ set back to four lanes.
 Spare cells and the first metal-only change
 -------------------------------------------
 
-Release 1.1 adds spare cells, and release 1.2 makes the first functional
-change on the metal layers alone. The plan for both was checked from the
-requirements, the plan and release 1.0 as built, across ordinary operation,
-limits, mode changes and the budgets. The cases below come from that check. The
-tests of the change itself (the patched bench and model, ``make eco-faults``)
-belong to the RTL and placement of commit ad2e25d and run at commit 6e69136;
-the current build and CI do not run them.
+The flow adds spare cells, and a parity change (the channel's pedestal in
+place of a sample that fails parity) was prepared as the first functional
+change on the metal layers alone. The change is not in the RTL: a sample that
+fails parity is processed as it arrived (:doc:`specification`, Parity errors).
+The plan for the spares and the change was checked from the requirements, the
+plan and release 1.0 as built, across ordinary operation, limits, mode changes
+and the budgets. The cases below come from that check; those about the change
+describe its patches, not the current block. In cases E2 to E4, release 1.1
+means release 1.0's RTL with spares, the base on which the change was planned;
+the name now belongs to the current RTL's layout (README, Spare cells and
+metal-only changes). The tests of the change itself (the patched bench and
+model, ``make eco-faults``) belong to the RTL and placement of commit ad2e25d
+and run at commit 6e69136; the current build and CI do not run them.
 
 .. list-table::
    :header-rows: 1

@@ -234,8 +234,7 @@ the histogram port busy, and register-port histogram reads then wait.
 
 When ``in_valid`` is 0 the other ``in_*`` ports are ignored and nothing is
 counted. A sample with a parity error is counted in the parity error count
-and gives a result like any other. Release 1.1 processes the sample as it
-arrived, and release 1.2 processes the channel's pedestal in its place (see
+and then processed as it arrived, and it gives a result like any other (see
 Parity errors in :doc:`specification`). A sample with a channel index of 24 or
 more is counted in the channel error count and dropped with no result. A
 sample with both faults is counted in both.

@@ -188,8 +188,7 @@ sample captured at edge e0 is loaded at edge e0 + k.
    * - S1
      - parity check and parity error count, channel index check, history RAM
        read at the channel address, pedestal, phase index and per-channel
-       state of the channel from flops (24:1), phase index into ``phase_q``,
-       pedestal in place of a sample that fails parity (release 1.2)
+       state of the channel from flops (24:1), phase index into ``phase_q``
    * - S2
      - history word with in-flight values forwarded, pedestal subtracted from
        all five samples, coefficient set ``phase_q`` read from the register
@@ -371,45 +370,18 @@ the histogram unit.
 Parity errors
 ~~~~~~~~~~~~~
 
-Every release counts a sample whose link word fails odd parity in the lane's
-parity error count. Releases 1.0 and 1.1 then process the sample as it
-arrived. Release 1.2 stores and uses the channel's pedestal in place of the
-sample. The substitute is the pedestal read in S1 for that sample, which is
-also the value that S2 subtracts from all five taps, so the two are equal even
-when a pedestal write lands while the sample is in flight. The substitute is
-loaded into the S1 sample register and from there takes the path of a raw
+A sample whose link word fails odd parity is counted in the lane's parity
+error count and then processed as it arrived. It takes the path of any other
 sample: the filter, the forwarding to later samples of the channel, the
-history word, and the ratio and pileup tests. The sample is still accepted,
-and its result is delivered in the same cycle as that of any other sample.
+history word, and the ratio and pileup tests, and its result comes out with
+the same latency. A sample that fails parity and has a channel index of 24 or
+more is dropped, with both counts incremented and nothing stored (Channel
+index 24 or more under Corner cases). The bench runs ``+test=workload`` and
+``+test=regmap`` put samples that fail parity among pulses and compare every
+result with the model.
 
-While the channel's pedestal is unchanged, the substitute reads as s = 0
-wherever the sample is used:
-
-* f[m] of the failed visit and the four filtered values after it take 0 in
-  its place, so the energy of a tag whose five taps include it is computed
-  with 0 for that tap.
-* The ratio unit reads 0 for it. A failed sample next to a peak gives a = 0
-  or b = 0, and a failed sample two visits before a peak cannot reject that
-  peak as pileup.
-* On the first visit after the core reset, the history is filled with the
-  substitute and not with the failed sample.
-
-The history word has no spare bit to mark a substitute, so it is stored as a
-raw sample, and a later pedestal write applies to it as to every stored
-sample. From the first sample that reads the new pedestal, the substitute
-reads as the old pedestal minus the new one until it leaves the history. For
-example, a failed sample of a channel whose pedestal is 100 is stored as 100.
-If the pedestal is then rewritten to 20 and the channel sits at 20, the
-substitute reads +80 on the next four visits and is tagged as a pulse whose
-peak sample is 80 (:doc:`design_review`, case E1). A rewrite that raises the
-pedestal makes the substitute read below zero instead.
-
-A sample that fails parity and has a channel index of 24 or more is dropped as
-before, with both counts incremented and nothing stored. The release 1.2 bench
-run ``+test=parity`` checks failed samples from two visits before a peak to
-two after it, on the sample that would reject a peak as pileup, on the first
-visit, before a pedestal rewrite, and on consecutive visits of a channel that
-returns after one to six cycles.
+A change that puts the channel's pedestal in place of such a sample is not in
+the RTL; the README names the commit at which its patches run.
 
 Histogram unit
 --------------
@@ -503,9 +475,8 @@ Channel index 24 or more
    checked and counted. The crossing marker that it carried is lost.
 
 Parity error
-   The sample is counted in the parity error count. Release 1.1 processes it
-   normally, and release 1.2 processes the channel's pedestal in its place, as
-   described under Parity errors.
+   The sample is counted in the parity error count and then processed as it
+   arrived, as described under Parity errors.
 
 Counters at saturation
    The parity error, channel error and FIFO overflow counts are 16 bits and

@@ -120,15 +120,14 @@ second clean checkout repeated the sign-off in one pass.
 
 ## Spare cells and metal-only changes
 
-The flow adds spare clusters after global placement, so that a late
-functional change can be made on the metal layers alone (doc/integration.rst,
-Spare cells). The parity change request, in which a sample whose link word
-fails odd parity is replaced by its channel's pedestal (doc/specification.rst,
-Parity errors), was prepared as the first such change, for releases built from release
-1.0's RTL (planned then as 1.1 with spares and 1.2 with the change; run
-r13's record keeps that name). Neither was made, the RTL has changed since,
-and the name 1.1 went to the current RTL's layout, so that work is kept but
-no longer built.
+The flow adds spare clusters after global placement, so that a late functional
+change can be made on the metal layers alone (doc/integration.rst, Spare
+cells). The parity change request, in which a sample whose link word fails odd
+parity is replaced by its channel's pedestal, was prepared as the first such
+change, for releases built from release 1.0's RTL (planned then as 1.1 with
+spares and 1.2 with the change; run r13's record keeps that name). Neither was
+made, the RTL has changed since, and the name 1.1 went to the current RTL's
+layout, so that work is kept but no longer built.
 
 | Item | State |
 |---|---|
