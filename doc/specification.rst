@@ -158,17 +158,20 @@ Modes
      - both clocks at 10 ns, ``scan_en`` as an input with 5 ns each way,
        all ports with 5 ns each way, shift and capture paths
 
-While ``test_mode`` is 1, both reset synchronizers are bypassed so that the
-tester drives reset directly, and the SRAM enables (``ce_in``, ``we_in``,
-``ren_in``, ``wen_in``) are held off. The test enable of the clock gates is
-``scan_en`` in both modes, so capture also tests the gating logic. Full scan
-uses nine chains, eight on ``clk`` and one on ``ctl_clk``, stitched by
-placement after global placement. No chain ends on the first stage of a
-synchronizer. In the four-lane placement run, ``flow/scan_stitch.tcl`` built
-eight ``clk`` chains of 1,416 or 1,417 flops and a ``ctl_clk`` chain of 132
-flops (run figures, ``build/bcid/reports/scan_chains.txt``). The RTL declares
-``scan_in`` and ``scan_out`` and ties ``scan_out`` low, and the flow connects
-them.
+While ``test_mode`` is 1, the three reset synchronizers (``rst_n`` into
+``clk``, ``ctl_rst_n`` into ``ctl_clk``, and ``ctl_rst_n`` into ``clk`` for
+the core side of the register port) are bypassed so that the tester drives
+reset directly, and the SRAM enables (``ce_in``, ``we_in``, ``ren_in``,
+``wen_in``) are held off. With ``scan_en`` at 0 the register port works as in
+``func`` (bench run ``+test=reset_core`` writes and reads a register in test
+mode). The test enable of the clock gates is ``scan_en`` in both modes, so
+capture also tests the gating logic. Full scan uses nine chains, eight on
+``clk`` and one on ``ctl_clk``, stitched by placement after global placement.
+No chain ends on the first stage of a synchronizer. In the four-lane placement
+run, ``flow/scan_stitch.tcl`` built eight ``clk`` chains of 1,416 or 1,417
+flops and a ``ctl_clk`` chain of 132 flops (run figures,
+``build/bcid/reports/scan_chains.txt``). The RTL declares ``scan_in`` and
+``scan_out`` and ties ``scan_out`` low, and the flow connects them.
 
 Lane pipeline
 -------------

@@ -101,6 +101,43 @@ def reference_boundaries():
     return boundaries
 
 
+def search_margins(a, b, boundaries):
+    """256 b - B (a + b) at each of the five search steps, negative where a step stays low."""
+    if a == 0 and b == 0:
+        a = b = 1
+    margins = []
+    bin_number = 0
+    for step in range(5):
+        candidate = bin_number + (16 >> step)
+        margins.append(256 * b - boundaries[candidate] * (a + b))
+        if margins[-1] >= 0:
+            bin_number = candidate
+    return margins
+
+
+def near_boundary_pair(boundaries, step, largest):
+    """Neighbours a and b of at most largest whose compare at this step falls short of its boundary
+    by the least that the table allows. Returns a, b and the shortfall."""
+    best = None
+    for candidate in range(16 >> step, BINS, 32 >> step):
+        boundary = boundaries[candidate]
+        if boundary == 0:
+            continue
+
+        # Solve B (a + b) - 256 b = shortfall, largest b first
+        shortfall = math.gcd(boundary, 256)
+        for b in range(largest, 0, -1):
+            a, rest = divmod((256 - boundary) * b + shortfall, boundary)
+            if rest or not 0 < a <= largest:
+                continue
+            if search_margins(a, b, boundaries)[step] == -shortfall:
+                if best is None or (shortfall, -boundary) < (best[2], -best[3]):
+                    best = (a, b, shortfall, boundary)
+                break
+    assert best, f"no pair reaches step {step + 1}"
+    return best[:3]
+
+
 class Case:
     """One bench run: a program of register accesses, traffic and checks, with the model kept in step."""
 
@@ -192,9 +229,10 @@ class Case:
         self.segments += 1
         return segment
 
-    def test_mode_traffic(self, streams):
+    def test_mode_traffic(self, streams, writes=()):
         """Queue a segment driven in test mode. Each sample gives a result whose fields the bench
-        ignores. The model skips the samples, so the caller must show that skipping them is right."""
+        ignores. The model skips the samples, so the caller must show that skipping them is right.
+        Each register of writes is then written and read back before test mode ends."""
         length = max(len(stream) for stream in streams)
         lines = []
         for cycle in range(length):
@@ -211,6 +249,9 @@ class Case:
         self.cycles += length
         self.segments += 1
         self.sync()
+        for address, data in writes:
+            self.write(address, data)
+            self.read(address)
         self.op(TEST_MODE, 0)
 
     def lane_word(self, lane, visit, ignored, droppable):
@@ -504,6 +545,42 @@ def case_phases():
     assert delta_bins and all(bin_number == half for bin_number in delta_bins), delta_bins
     ties = sum(sorted(counts)[-1] == sorted(counts)[-2] >= 2 for lane in case.block.lanes for counts in lane.histogram)
     assert ties >= 20, f"only {ties} channels tie"
+
+    # Miss a boundary at each search step by one count of B (a + b), in every lane
+    # A miss of one shows a fault in any of the eight zero bits below 256 b, and the last pulse
+    # takes the first product past 2^18.
+    peak = 950
+    pairs = []
+    for step in range(5):
+        a, b, shortfall = near_boundary_pair(boundaries, step, 900)
+        assert shortfall == 1, f"step {step + 1} can miss its boundaries by no less than {shortfall}"
+        pairs.append((a, b))
+    pairs.append((880, 880))
+    assert boundaries[16] * sum(pairs[-1]) >= 1 << 18
+    near_channels = [[(7 * lane + 5 * k + 2) % CHANNELS for k in range(len(pairs))] for lane in range(LANES)]
+    levels = {}
+    for lane in range(LANES):
+        for channel in range(CHANNELS):
+            base = pedestals[lane][channel]
+            values = [base] * 12
+            if channel in near_channels[lane]:
+                a, b = pairs[near_channels[lane].index(channel)]
+                values[4:7] = [base + a, base + peak, base + b]
+            for crossing in range(12):
+                levels[lane, channel, crossing] = values[crossing]
+    streams = []
+    for lane in range(LANES):
+        orders = random_orders(generator, 12)
+        streams.append(crossing_stream(lambda channel, crossing, lane=lane: levels[lane, channel, crossing],
+                                       12, lambda crossing, orders=orders: orders[crossing]))
+    case.note("near bounds")
+    case.traffic(streams)
+    case.sync()
+    for lane in range(LANES):
+        for channel, (a, b) in zip(near_channels[lane], pairs):
+            tagged = [(result.before, result.after, result.pileup) for result in case.results[lane]
+                      if result.tag and result.channel == channel]
+            assert tagged == [(a, b, 0)], (lane, channel, tagged)
 
     # Read every histogram count that was hit, and one that was not
     case.note("readout")
@@ -916,7 +993,9 @@ def case_reset_core():
         assert (made.filled, made.previous_phase, made.previous >> 12, made.previous > made.before_previous) == \
             (kept.filled, kept.previous_phase, kept.previous >> 12, kept.previous > kept.before_previous)
         probes.append(probe)
-    case.test_mode_traffic([spaced([base + 700]) for base in bases])
+
+    # Write and read a register in test mode, where each reset comes straight from its pin
+    case.test_mode_traffic([spaced([base + 700]) for base in bases], writes=[(MINIMUM_ADDRESS, 0x2468)])
 
     # Had the word been written, the visits after test mode would tag
     case.traffic([spaced([base + 100] * 6) for base in bases])
@@ -1167,6 +1246,12 @@ def case_regmap():
         for index in range(9 + lane, len(stream), 41):
             if stream[index]:
                 stream[index] = stream[index]._replace(channel=CHANNELS + (index % 8), good=index % 2 == 0)
+
+        # Make the parity count odd
+        # A flipped bit of the increment cancels out on every second error, so an even count would hide it.
+        if sum(visit is not None and not visit.good for visit in stream) % 2 == 0:
+            index = next(index for index, visit in enumerate(stream) if visit and visit.good)
+            stream[index] = stream[index]._replace(good=False)
     case.traffic(streams)
     case.sync()
     for lane in range(LANES):

@@ -206,11 +206,19 @@ report, a review or a failing test, named in its commit message.
   one counted pulse every two crossings. The bench reaches the FIFO's peak
   rate with a two-tap coefficient set that counts one sample on every fourth
   visit twice (`DOUBLE_TAP` in `model/gen_cases.py`).
-- A mutant draw with another seed (`--seed 2`) passes the bars but leaves
-  four survivors in code that this change did not touch: the register
-  port's reset synchronizer, its `accept`, a padding constant of the ratio
-  compare (`bcid_ratio.v` line 51, lane 2) and bit 6 of lane 2's parity
-  error count. They have no better test yet.
+- A mutant draw with another seed (`--seed 2`) leaves one survivor: `accept`
+  stuck at 1 as the load enable of the register port's holding registers
+  (`bcid_regport.v` line 79). The holding registers then follow the pins,
+  which changes an access only when `reg_write`, `reg_addr` or `reg_wdata`
+  move while `reg_req` is 1 and before `reg_ack` rises, and the interface
+  forbids that (doc/interface.rst, Register port). No bench run can show it,
+  and no proof under that input rule has been written. The draw's three
+  other survivors now fail a run: the test-mode bypass of the `clk` copy of
+  the control reset (`+test=reset_core` writes and reads a register in test
+  mode), bit 4 of the zero pad below 256 b in lane 2's first ratio compare
+  (`+test=phases` misses a boundary of each search step by one count in
+  every lane) and bit 6 of lane 2's parity count increment (`+test=regmap`
+  gives every lane an odd parity count).
 - The parity change and its metal-only ECO in `eco/` do not apply to the
   current RTL (see Spare cells and metal-only changes).
 
