@@ -140,7 +140,7 @@ bench:
 function:
 	signoff run signoff/bcid.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bcid.function -j $(NUM_THREADS)
 
-# Prove the mutant that the bench leaves alive equivalent to the design
+# Prove the mutants that the bench leaves alive equivalent to the design
 mutant-proof:
 	tests/mutant_proof/run_proof.sh
 

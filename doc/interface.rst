@@ -206,11 +206,13 @@ after the rising edge.
 The inputs are driven by ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF.
 ``rst_n`` and ``ctl_rst_n`` may change at any time, with their clocks
 running. ``rst_n`` must stay low for at least three rising edges of ``clk``,
-and ``ctl_rst_n`` for at least four rising edges of ``ctl_clk``. The control
-reset needs the fourth edge because its ``clk`` copy has a synchronizer of its
-own. After a shorter pulse that copy can be released before the control domain
-has seen the reset, and the core then makes an access that the reset should
-have cancelled.
+and ``ctl_rst_n`` for at least four rising edges of ``ctl_clk`` and three of
+``clk``, since a ``clk`` copy of the control reset clears the core side of the
+register port through a synchronizer of its own. At the periods above, four
+edges of ``ctl_clk`` always span three of ``clk``. After a shorter pulse one
+side of the port can leave reset before the other has seen it. The core then
+makes an access that the reset should have cancelled, or an acknowledge from
+before the reset answers the next request.
 
 Sample stream
 -------------

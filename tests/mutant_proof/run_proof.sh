@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence proof of the minimum target mutant
+# Equivalence proofs of the surviving mutants
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -11,18 +11,22 @@ trap 'rm -rf "$work"' EXIT
 prove() {
     local sby_file=$1
     local job=$2
-    (cd "$(dirname "$sby_file")" && sby -f -d "$job" "$(basename "$sby_file")") > "$job.log" 2>&1 || true
+    local task=${3:-}
+    local start=$SECONDS
+    (cd "$(dirname "$sby_file")" && sby -f -d "$job" "$(basename "$sby_file")" ${task:+"$task"}) > "$job.log" 2>&1 || true
     grep -h "summary: engine\|failed assertion\|DONE" "$job.log" | sed 's/^SBY [0-9:]* \[[^]]*\] /mutant-proof:   /' || true
     status=$(cut -d ' ' -f 1 "$job/status" 2>/dev/null || echo ERROR)
+    echo "mutant-proof:   $status after $((SECONDS - start)) s"
 }
 
-# Write the mutant beside copies of the design and the proof files
+# Write the mutants beside copies of the design and the proof files
 proof=$work/proof
 mkdir -p "$proof/rtl" "$proof/tests/mutant_proof"
-cp rtl/bcid_sync.v rtl/bcid_regport.v rtl/bcid_core_regs.v "$proof/rtl/"
+cp rtl/bcid_sync.v rtl/bcid_reset_sync.v rtl/bcid_regport.v rtl/bcid_core_regs.v "$proof/rtl/"
 cp tests/mutant_proof/bcid_regs_pair.v tests/mutant_proof/bcid_regs_miter.sv tests/mutant_proof/core_regs_mutant.sby \
-    "$proof/tests/mutant_proof/"
+    tests/mutant_proof/bcid_regport_miter.sv tests/mutant_proof/regport_mutant.sby "$proof/tests/mutant_proof/"
 python3 tests/mutant_proof/make_mutant.py rtl/bcid_core_regs.v "$proof/tests/mutant_proof/bcid_core_regs_mutant.v"
+python3 tests/mutant_proof/make_regport_mutant.py rtl/bcid_regport.v "$proof/tests/mutant_proof/bcid_regport_mutant.v"
 
 # Prove the mutant equivalent to the design
 echo "mutant-proof: proving the mutant of rtl/bcid_core_regs.v equivalent to it"
@@ -47,4 +51,22 @@ if [ "$status" != FAIL ]; then
     exit 1
 fi
 echo "mutant-proof: the stuck copy gave a counterexample, as it must"
+
+# Prove the holding register mutant equivalent under the register port rules
+echo "mutant-proof: proving the mutant of rtl/bcid_regport.v equivalent to it while the command is held"
+prove "$proof/tests/mutant_proof/regport_mutant.sby" "$work/held" held
+if [ "$status" != PASS ]; then
+    echo "mutant-proof: FAIL, the proof ended with $status"
+    exit 1
+fi
+echo "mutant-proof: from a zero start, no input sequence within the register port and reset rules makes any output differ"
+
+# Drop the command hold rule and expect the proof to find the mutant
+echo "mutant-proof: proving the same mutant with the command free to move while reg_req is 1"
+prove "$proof/tests/mutant_proof/regport_mutant.sby" "$work/free" free
+if [ "$status" != FAIL ]; then
+    echo "mutant-proof: FAIL, the proof without the hold rule ended with $status instead of a counterexample"
+    exit 1
+fi
+echo "mutant-proof: the proof without the hold rule gave a counterexample, as it must"
 echo "mutant-proof: PASS"

@@ -58,7 +58,7 @@ good; its column stays for comparison.
 | Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | pass (`scripts/scan_shift.sh`) | yes |
 | Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | pass (`scripts/run_xprop.sh`) | yes |
 | Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail | pass at SS, TT and FF, 273 pins; both faulty models fail | yes |
-| Surviving mutant | killed or proved equivalent | the same survivor as release 1.0, proved equivalent (`make mutant-proof`, run on this RTL for r14) | proved equivalent (`make mutant-proof`) | yes |
+| Surviving mutant | killed or proved equivalent | the same survivor as release 1.0, proved equivalent (`make mutant-proof`, run on this RTL for r14); the survivor of a `--seed 2` draw proved equivalent for inputs that keep to the register port and reset rules | proved equivalent (`make mutant-proof`) | yes |
 
 The r16 figures are from the release run and `make final-checks` in the
 clean clone of 87ad36c (runs/r14_peak_rule.rst, Sign-off of r16); the r11
@@ -70,6 +70,21 @@ The one control mutant that the bench leaves alive inverts the load enable of
 `minimum_target_q` in `bcid_core_regs`. The target is read only two cycles
 after the access starts, and the register port starts no access in between,
 so no input can make it visible. `make mutant-proof` proves this with SBY.
+
+A draw with `--seed 2` leaves another survivor, which sticks the load enable
+of the register port's holding registers at 1 (`accept` in `bcid_regport.v`
+line 79), so that they load the pin registers in every `ctl_clk` cycle. It
+changes an access only if `reg_write`, `reg_addr` or `reg_wdata` move while
+`reg_req` is 1. `make mutant-proof` proves with SBY that, from a zero start
+and with the two clocks at any rates, no output of the register port, and so
+none of the block, differs for inputs that keep to the rules of the
+interface (Ports and Register port): the command is held while `reg_req` is
+1, `reg_req` stays 1 until `reg_ack` rises and stays 0 until it falls,
+`ctl_rst_n` stays low for at least four `ctl_clk` edges and three `clk`
+edges, and `test_mode` is static. With two `clk` edges in a control reset the
+proof fails on the design itself: an acknowledge from before the reset reaches
+the control side after it and answers the next request. Without the hold rule
+the same proof ends in a counterexample.
 
 ## Release 1.1
 
@@ -197,7 +212,7 @@ report, a review or a failing test, named in its commit message.
   on r11), and up to 22.5 ps at a single pin (see doc/integration.rst).
 - The size estimate of 50,000 placed cells was low by about 40% at four lanes
   (doc/design_review.rst, L1).
-- The mutant proof starts from zeros, at four lanes; power-up without a reset
+- The mutant proofs start from zeros, at four lanes; power-up without a reset
   is reasoned, not proved.
 - Every figure that rests on the SRAMs' typical-only views (paths into and
   out of the SRAMs, their power and IR share) is an estimate.
@@ -212,7 +227,8 @@ report, a review or a failing test, named in its commit message.
   which changes an access only when `reg_write`, `reg_addr` or `reg_wdata`
   move while `reg_req` is 1 and before `reg_ack` rises, and the interface
   forbids that (doc/interface.rst, Register port). No bench run can show it,
-  and no proof under that input rule has been written. The draw's three
+  and `make mutant-proof` proves it equivalent under that rule (see Targets
+  and results). The draw's three
   other survivors now fail a run: the test-mode bypass of the `clk` copy of
   the control reset (`+test=reset_core` writes and reads a register in test
   mode), bit 4 of the zero pad below 256 b in lane 2's first ratio compare
@@ -234,8 +250,8 @@ into this repository.
 ## Use
 
 The test command is `make ci`. It runs the reference model's tests, the
-four-state reset simulation, the bench with coverage and mutants, the proof of
-the surviving mutant and its failing copy, the flow through placement (which
+four-state reset simulation, the bench with coverage and mutants, the proofs of
+the surviving mutants and their failing cases, the flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an open supply pin), the floorplan and scan check with its
 failing case, and `signoff run --early` on the placed database.
@@ -251,7 +267,7 @@ failing case, and `signoff run --early` on the placed database.
 | `make timing-routed` | the same on the final database with its extracted parasitics, and the worst setup and hold slack of each port interface; `scripts/read_ports_table.py` turns its read-port section into the table of doc/read_ports.rst |
 | `make views-check` | the timing models against flat timing of the final netlist and SPEF in a register ring, and the abstract's pins against the layout, then the same check on two faulty models, where it must fail |
 | `make bench`, `make function` | the bench alone, or with coverage and mutants |
-| `make mutant-proof` | the formal proof that the one mutant the bench leaves alive changes no output, and the same proof failing on a copy with a stuck enable |
+| `make mutant-proof` | the formal proofs that the minimum target mutant changes no output and that the holding register mutant of the `--seed 2` draw changes none while the register port and reset rules are kept; each has a failing case, a copy with a stuck enable and the second proof without the hold rule |
 
 Each stage saves a database and is redone only when the content of its inputs
 changes. `LANES` (default 4) and `NUM_THREADS` (default 4) can be set on the
