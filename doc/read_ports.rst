@@ -175,9 +175,12 @@ Every group is closed. The coefficient reads are the tightest, between
 +75.6 and +149.7 ps, and the boundary reads have +228.8 ps or more.
 
 Lane 2's coefficient read binds at +75.6 ps, with 730.6 ps of cell and
-25.8 ps of wire delay. Its worst path was not read cell by cell on r16. On
-the earlier r08 layout the same group's worst path started at the
-coefficient index register, which is clocked 52 ps after the capturing flop,
-decoded the word select once and buffered it to about 60 mux inputs, and
-then carried the mux output from the register file in the middle band to
-lane 2 (run r09 gives the path).
+25.8 ps of wire delay. Its worst path, read on the rebuild of release 1.1
+(``runs/r17_rebuild.rst``), starts at ``coef_index[13]``. That SDFHx1 drives
+its three loads with a 109.6 ps edge. An inverter, a NOR2 and an AND3 decode
+the word select (fanout 9, 169.8 ps edge), and a BUFx2 carries it to 24 mux
+inputs (191.7 ps edge). An AO32, OR4, OR5 and AO21 then select the word, and
+the AO21 drives the wire to lane 2 with a 153.1 ps edge, which gives the
+capturing flop a setup time of 62.0 ps. The index register is clocked
+40.7 ps after the capturing flop, and the common path pessimism returns
+21.6 ps of that.

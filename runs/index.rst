@@ -181,3 +181,14 @@ Area is the placed standard-cell area with taps, without the macros.
      - 0
      - 0
      - 77,142 placed, 56.14%
+   * - r17 (``r17_rebuild.rst``)
+     - 4
+     - release 1.1 rebuilt from an empty build folder by ``make signoff
+       NUM_THREADS=12 SIGNOFF_FLAGS=--release``: every stage to GDS, views,
+       SIGNOFF PASS, final checks; layout digest and views equal to r16's
+     - +10.0 (sign-off)
+     - 0
+     - +13.4 at FF (sign-off)
+     - 0
+     - 0
+     - 77,142 placed, 56.14%
