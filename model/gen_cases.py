@@ -730,37 +730,40 @@ def case_saturate():
         assert values[5:9] == [1762, 3156, 3762, 3012], values
         assert tagged == [8] and case.results[lane][8].energy == 1023, tagged
 
-    # Warm channel 9 up for pulses on every second visit
-    period = []
-    for position in range(RATE_LIMIT):
-        period.append(Visit(9, pedestal + (500 if position % 4 == 0 else 0)))
-    period += [None, None]
-    warmup = [Visit(9, pedestal + 500, 1)] + [Visit(9, pedestal)] * 3 + [None, None] + period
-    pulses_per_period = RATE_LIMIT // 2
-    case.note("warm up")
-    case.traffic([warmup] * LANES)
-
-    # Push a count of each field past bit 14 and saturate the last, one boundary table at a time
-    # Every pulse has a = b = 0, so it lands in the highest bin whose boundary is at most 128. With the
+    # Saturate every field of every lane, each lane filling another field at a time
+    # A sample of 500 on every fourth visit, with a before it and b after it, tags twice under
+    # DOUBLE_TAP, and both pulses land in bin 32 b / (a + b) of the boundaries 8 j. Lane L fills bin
+    # 16 + (L + k) mod 4 in step k, so every field passes bit 15 and saturates in every lane. With the
     # selection stopped, nothing clears the counts.
+    field_base = 16
     parity_lane, error_lane = 1, LANES - 1
-    bad_parity = [visit._replace(good=False) if visit else None for visit in period]
-    touched = []
-    for step, count in ((8, 2**14 + 1), (6, 2**14 + 1), (7, 2**14 + 1), (4, COUNT_MAX + 8)):
-        boundaries = [0] + [step * j for j in range(1, BINS)]
-        for j in range(1, BINS):
-            case.write(BOUNDARY_BASE + j - 1, boundaries[j])
-        touched.append(ratio_bin(500, 500, boundaries))
-        saturating = count > COUNT_MAX
-        streams = [bad_parity if saturating and lane == parity_lane else period for lane in range(LANES)]
-        case.note(f"bin {touched[-1]}")
-        case.traffic(streams, repeat=-(-count // pulses_per_period))
+    pulses_per_period = RATE_LIMIT // 2
+    repeats = -(-(COUNT_MAX + 8) // pulses_per_period)
+    touched = [field_base + field for field in range(4)]
+    for step in range(4):
+        streams = []
+        for lane in range(LANES):
+            target = field_base + (lane + step) % 4
+            after = 2 * target
+            shape = [500, after, 0, 64 - after]
+
+            # Fail parity in lane 1's last step, whose samples still count as they arrived
+            good = not (step == 3 and lane == parity_lane)
+            period = [Visit(9, pedestal + shape[position % 4], int(position == 0), good) for position in range(RATE_LIMIT)]
+            streams.append(period + [None, None])
+
+        # Send one period alone, since the visits after a change of shape do not repeat
+        case.note(f"fields {step}")
+        case.traffic(streams)
+        case.traffic(streams, repeat=repeats)
         case.sync()
-    saturated = touched[-1]
-    assert sorted(bin_number % 4 for bin_number in touched) == [0, 1, 2, 3], touched
+        for lane in range(LANES):
+            counts = case.block.lanes[lane].histogram[9]
+            assert counts[field_base + (lane + step) % 4] == COUNT_MAX, counts
     for lane in range(LANES):
         counts = case.block.lanes[lane].histogram[9]
-        assert counts[saturated] == COUNT_MAX and min(counts[b] for b in touched) > 2**14, counts
+        assert all(counts[bin_number] == COUNT_MAX for bin_number in touched), counts
+    saturated = touched[0]
 
     # Saturate both error counts of every lane
     errors = [Visit(CHANNELS + position % 8, 300 + position, good=False) for position in range(RATE_LIMIT)] + [None, None]
@@ -770,7 +773,7 @@ def case_saturate():
     for lane in range(LANES):
         assert case.block.lanes[lane].parity_errors == COUNT_MAX
         assert case.block.lanes[lane].channel_errors == COUNT_MAX
-        for bin_number in touched + [saturated - 1]:
+        for bin_number in range(BINS):
             case.read(histogram_address(lane, 9, bin_number))
         case.read(lane_address(lane, PARITY_COUNT_OFFSET))
         case.read(lane_address(lane, CHANNEL_COUNT_OFFSET))
@@ -1246,6 +1249,11 @@ def case_regmap():
         for index in range(9 + lane, len(stream), 41):
             if stream[index]:
                 stream[index] = stream[index]._replace(channel=CHANNELS + (index % 8), good=index % 2 == 0)
+
+        # Make the channel count odd as well
+        if sum(visit is not None and visit.channel >= CHANNELS for visit in stream) % 2 == 0:
+            index = next(index for index, visit in enumerate(stream) if visit and visit.good and visit.channel < CHANNELS)
+            stream[index] = stream[index]._replace(channel=CHANNELS + 7)
 
         # Make the parity count odd
         # A flipped bit of the increment cancels out on every second error, so an even count would hide it.

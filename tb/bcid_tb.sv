@@ -265,6 +265,25 @@ module bcid_tb;
     end
   end
 
+  // Check the cleared result registers in a core reset
+  // The clear may land on the fourth edge after the fall, so the outputs are judged from then on.
+  int core_reset_edges = 0;
+
+  always @(posedge clk) core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+
+  always @(negedge clk) begin
+    if (!rst_n && core_reset_edges >= 4) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (out_valid[lane] !== 1'b0 || out_channel[5*lane +: 5] !== '0 || out_crossing[lane] !== 1'b0 || out_tag[lane] !== 1'b0 ||
+            out_energy[10*lane +: 10] !== '0 || out_phase[5*lane +: 5] !== '0) begin
+          fail($sformatf("lane %0d: valid %b channel %0d crossing %b tag %b energy %0d phase %0d in the core reset, expected all 0",
+                         lane, out_valid[lane], out_channel[5*lane +: 5], out_crossing[lane], out_tag[lane],
+                         out_energy[10*lane +: 10], out_phase[5*lane +: 5]));
+        end
+      end
+    end
+  end
+
   // Drop the results that a core reset may cut off, and no others
   task automatic flush_results();
     expected_t entry;

@@ -228,20 +228,40 @@ report, a review or a failing test, named in its commit message.
   one counted pulse every two crossings. The bench reaches the FIFO's peak
   rate with a two-tap coefficient set that counts one sample on every fourth
   visit twice (`DOUBLE_TAP` in `model/gen_cases.py`).
-- A mutant draw with another seed (`--seed 2`) leaves one survivor: `accept`
-  stuck at 1 as the load enable of the register port's holding registers
-  (`bcid_regport.v` line 79). The holding registers then follow the pins,
-  which changes an access only when `reg_write`, `reg_addr` or `reg_wdata`
-  move while `reg_req` is 1 and before `reg_ack` rises, and the interface
-  forbids that (doc/interface.rst, Register port). No bench run can show it,
-  and `make mutant-proof` proves it equivalent under that rule (see Targets
-  and results). The draw's three
-  other survivors now fail a run: the test-mode bypass of the `clk` copy of
-  the control reset (`+test=reset_core` writes and reads a register in test
-  mode), bit 4 of the zero pad below 256 b in lane 2's first ratio compare
-  (`+test=phases` misses a boundary of each search step by one count in
-  every lane) and bit 6 of lane 2's parity count increment (`+test=regmap`
-  gives every lane an odd parity count).
+- Mutant draws were run with the default seed and with the seeds 2 to 6 of
+  `--seed`, and each passes both bars. The default draw leaves only the
+  `minimum_target_q` mutant that `make mutant-proof` proves. The register
+  port's `accept` stuck at 1 as the load enable of the holding registers
+  (`bcid_regport.v` line 79, seeds 2 and 4) changes an access only when
+  `reg_write`, `reg_addr` or `reg_wdata` move while `reg_req` is 1 and before
+  `reg_ack` rises, which the interface forbids (Interface, Register port), and
+  `make mutant-proof` proves it equivalent under that rule. Seed 2's other
+  three survivors fail a run: the test-mode bypass of the `clk` copy of the
+  control reset (`+test=reset_core`), bit 4 of the zero pad below 256 b in
+  lane 2's first ratio compare (`+test=phases`) and bit 6 of lane 2's parity
+  count increment (`+test=regmap`). Of the later draws, a lost saturation or
+  bit 15 carry in a histogram field fails `+test=saturate`, bit 5 of lane 2's
+  channel count increment fails `+test=regmap`, and the reset value of lane
+  2's `out_phase` fails every run. These remain:
+  - the FIFO overflow guard (`overflow_q`, `overflow_clear_q`,
+    `overflow_target_q`, `lost`, `fifo_full`), which no sample stream can
+    reach (`test_fifo_never_overflows`).
+  - `start` inverted as the load condition of `command_addr_q`
+    (`bcid_regport.v` line 115, seed 6). The holding registers load at the
+    `ctl_clk` edge that raises the request, two synchronizer edges before the
+    start, and the address is used only in the start's valid cycle, so it is
+    equivalent under the same hold rule, by reasoning and not by proof.
+  - bit 4 of the sweep address inverted (`bcid_init.v`, seed 3), which still
+    writes each of the 256 sweep addresses once in the same 256 cycles, only
+    in another order.
+  - `hist_wait_q` reset to 1 (`bcid_core_regs.v` line 85, seed 6). It only
+    qualifies histogram read data, which comes only for a read that sets it
+    anyway, and both resets cancel the read that is in flight (reasoned, not
+    proved).
+  - `~test_mode` stuck at 1 in lane 3's histogram RAM enable (seed 5). The
+    write enable stays held off, so the counts do not change, and only what a
+    histogram read or a selection scan sees in test mode differs. The
+    interface does not specify that.
 - The parity change and its metal-only ECO in `eco/` do not apply to the
   current RTL (see Spare cells and metal-only changes).
 
