@@ -1,7 +1,9 @@
 // Register port mutant miter
 module bcid_regport_miter #(
   parameter LANES = 4,
-  parameter COMMAND_HELD = 1
+  parameter COMMAND_HELD = 1,
+  parameter COMPARE_ACCESS = 1,
+  parameter REQUEST_HELD = 1
 ) (
   input  wire                ctl_clk,
   input  wire                ctl_rst_n,
@@ -37,6 +39,36 @@ module bcid_regport_miter #(
 
   wire        access_done;
   wire [31:0] access_rdata;
+  wire        mutant_access_done;
+  wire [31:0] mutant_access_rdata;
+
+  wire [LANES-1:0]   design_cfg_write;
+  wire [7*LANES-1:0] design_cfg_addr;
+  wire [31:0]        design_cfg_wdata;
+  wire               design_regfile_write;
+  wire [5:0]         design_regfile_addr;
+  wire [31:0]        design_regfile_wdata;
+  wire [LANES-1:0]   design_overflow_clear;
+  wire [LANES-1:0]   design_hist_read_start;
+  wire [7:0]         design_hist_read_addr;
+  wire [1:0]         design_hist_read_field;
+  wire [20:0]        design_period;
+  wire               design_period_write;
+  wire [15:0]        design_minimum;
+
+  wire [LANES-1:0]   mutant_cfg_write;
+  wire [7*LANES-1:0] mutant_cfg_addr;
+  wire [31:0]        mutant_cfg_wdata;
+  wire               mutant_regfile_write;
+  wire [5:0]         mutant_regfile_addr;
+  wire [31:0]        mutant_regfile_wdata;
+  wire [LANES-1:0]   mutant_overflow_clear;
+  wire [LANES-1:0]   mutant_hist_read_start;
+  wire [7:0]         mutant_hist_read_addr;
+  wire [1:0]         mutant_hist_read_field;
+  wire [20:0]        mutant_period;
+  wire               mutant_period_write;
+  wire [15:0]        mutant_minimum;
 
   // Control reset synchronizers, wired as in bcid
   // Free copies of the control reset could reset one side of the port without the other, so that an
@@ -103,8 +135,8 @@ module bcid_regport_miter #(
     .access_write (mutant_access_write),
     .access_addr  (mutant_access_addr),
     .access_wdata (mutant_access_wdata),
-    .access_done  (access_done),
-    .access_rdata (access_rdata)
+    .access_done  (mutant_access_done),
+    .access_rdata (mutant_access_rdata)
   );
 
   // Core register access, wired as in bcid
@@ -121,27 +153,71 @@ module bcid_regport_miter #(
     .access_wdata    (design_access_wdata),
     .access_done     (access_done),
     .access_rdata    (access_rdata),
-    .cfg_write       (),
-    .cfg_addr        (),
-    .cfg_wdata       (),
+    .cfg_write       (design_cfg_write),
+    .cfg_addr        (design_cfg_addr),
+    .cfg_wdata       (design_cfg_wdata),
     .cfg_rdata       (cfg_rdata),
-    .regfile_write   (),
-    .regfile_addr    (),
-    .regfile_wdata   (),
+    .regfile_write   (design_regfile_write),
+    .regfile_addr    (design_regfile_addr),
+    .regfile_wdata   (design_regfile_wdata),
     .regfile_rdata   (regfile_rdata),
-    .overflow_clear  (),
+    .overflow_clear  (design_overflow_clear),
     .overflow_count  (overflow_count),
-    .hist_read_start (),
-    .hist_read_addr  (),
-    .hist_read_field (),
+    .hist_read_start (design_hist_read_start),
+    .hist_read_addr  (design_hist_read_addr),
+    .hist_read_field (design_hist_read_field),
     .hist_read_done  (hist_read_done),
     .hist_read_count (hist_read_count),
-    .period          (),
-    .period_write    (),
-    .minimum         (),
+    .period          (design_period),
+    .period_write    (design_period_write),
+    .minimum         (design_minimum),
     .init_done       (init_done),
     .scan_busy       (scan_busy)
   );
+
+  // Answer the mutated copy
+  // A mutant that moves the access outputs outside an access gets its own core registers copy, and the
+  // comparison moves to the outputs of the two copies, which are what the lanes see.
+  generate
+    if (COMPARE_ACCESS) begin : g_shared_core
+      assign mutant_access_done = access_done;
+      assign mutant_access_rdata = access_rdata;
+    end else begin : g_mutant_core
+      bcid_core_regs #(
+        .LANES (LANES)
+      ) u_mutant_core_regs (
+        .clk             (clk),
+        .rst             (rst),
+        .port_rst        (port_rst),
+        .access_valid    (mutant_access_valid),
+        .access_write    (mutant_access_write),
+        .access_addr     (mutant_access_addr),
+        .access_wdata    (mutant_access_wdata),
+        .access_done     (mutant_access_done),
+        .access_rdata    (mutant_access_rdata),
+        .cfg_write       (mutant_cfg_write),
+        .cfg_addr        (mutant_cfg_addr),
+        .cfg_wdata       (mutant_cfg_wdata),
+        .cfg_rdata       (cfg_rdata),
+        .regfile_write   (mutant_regfile_write),
+        .regfile_addr    (mutant_regfile_addr),
+        .regfile_wdata   (mutant_regfile_wdata),
+        .regfile_rdata   (regfile_rdata),
+        .overflow_clear  (mutant_overflow_clear),
+        .overflow_count  (overflow_count),
+        .hist_read_start (mutant_hist_read_start),
+        .hist_read_addr  (mutant_hist_read_addr),
+        .hist_read_field (mutant_hist_read_field),
+        .hist_read_done  (hist_read_done),
+        .hist_read_count (hist_read_count),
+        .period          (mutant_period),
+        .period_write    (mutant_period_write),
+        .minimum         (mutant_minimum),
+        .init_done       (init_done),
+        .scan_busy       (scan_busy)
+      );
+    end
+  endgenerate
 
   // Keep to the register port handshake
   // Interface, Ports: reg_write, reg_addr and reg_wdata are each "held while reg_req is 1".
@@ -155,7 +231,7 @@ module bcid_regport_miter #(
       assume (reg_addr == $past(reg_addr));
       assume (reg_wdata == $past(reg_wdata));
     end
-    if ($past(reg_req) && !design_reg_ack) begin
+    if (REQUEST_HELD && $past(reg_req) && !design_reg_ack) begin
       assume (reg_req);
     end
     if (!$past(reg_req) && design_reg_ack) begin
@@ -221,9 +297,28 @@ module bcid_regport_miter #(
   // Compare every output in every step
   always @* assert (design_reg_ack == mutant_reg_ack);
   always @* assert (design_reg_rdata == mutant_reg_rdata);
-  always @* assert (design_access_valid == mutant_access_valid);
-  always @* assert (design_access_write == mutant_access_write);
-  always @* assert (design_access_addr == mutant_access_addr);
-  always @* assert (design_access_wdata == mutant_access_wdata);
+
+  generate
+    if (COMPARE_ACCESS) begin : g_access_compare
+      always @* assert (design_access_valid == mutant_access_valid);
+      always @* assert (design_access_write == mutant_access_write);
+      always @* assert (design_access_addr == mutant_access_addr);
+      always @* assert (design_access_wdata == mutant_access_wdata);
+    end else begin : g_core_compare
+      always @* assert (design_cfg_write == mutant_cfg_write);
+      always @* assert (design_cfg_addr == mutant_cfg_addr);
+      always @* assert (design_cfg_wdata == mutant_cfg_wdata);
+      always @* assert (design_regfile_write == mutant_regfile_write);
+      always @* assert (design_regfile_addr == mutant_regfile_addr);
+      always @* assert (design_regfile_wdata == mutant_regfile_wdata);
+      always @* assert (design_overflow_clear == mutant_overflow_clear);
+      always @* assert (design_hist_read_start == mutant_hist_read_start);
+      always @* assert (design_hist_read_addr == mutant_hist_read_addr);
+      always @* assert (design_hist_read_field == mutant_hist_read_field);
+      always @* assert (design_period == mutant_period);
+      always @* assert (design_period_write == mutant_period_write);
+      always @* assert (design_minimum == mutant_minimum);
+    end
+  endgenerate
 
 endmodule

@@ -1,8 +1,14 @@
 #!/usr/bin/env python3
-# Holding register mutant of the register port
+# Register port mutants
+import argparse
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("target")
+parser.add_argument("--mutant", choices=["accept", "start"], default="accept")
+args = parser.parse_args()
+source, target = args.source, args.target
 text = open(source).read()
 
 
@@ -18,10 +24,15 @@ header = "// Register port and clock crossing\nmodule bcid_regport ("
 renamed = "// Register port, deliberate mutant for the equivalence proof only\nmodule bcid_regport_mutant ("
 text = replace_once(text, header, renamed, "module header")
 
-# Stick the holding register enable at 1, as the sign-off mutant check draws it
-enable = "    if (accept) begin\n      hold_write_q <= write_pin_q;\n"
-stuck = "    if (1'b1) begin\n      hold_write_q <= write_pin_q;\n"
-text = replace_once(text, enable, stuck, "holding register enable")
+# Mutate the drawn enable, as the sign-off mutant check draws it
+if args.mutant == "accept":
+    enable = "    if (accept) begin\n      hold_write_q <= write_pin_q;\n"
+    mutated = "    if (1'b1) begin\n      hold_write_q <= write_pin_q;\n"
+    text = replace_once(text, enable, mutated, "holding register enable")
+else:
+    enable = "    if (start) begin\n      command_write_q <= hold_write_q;\n"
+    mutated = "    if (~start) begin\n      command_write_q <= hold_write_q;\n"
+    text = replace_once(text, enable, mutated, "command register enable")
 
 open(target, "w").write(text)
-print(f"make_regport_mutant: wrote {target}")
+print(f"make_regport_mutant: wrote {target} with the {args.mutant} mutant")

@@ -14,7 +14,7 @@ prove() {
     local task=${3:-}
     local start=$SECONDS
     (cd "$(dirname "$sby_file")" && sby -f -d "$job" "$(basename "$sby_file")" ${task:+"$task"}) > "$job.log" 2>&1 || true
-    grep -h "summary: engine\|failed assertion\|DONE" "$job.log" | sed 's/^SBY [0-9:]* \[[^]]*\] /mutant-proof:   /' || true
+    grep -h "summary: engine\|failed assertion\|DONE" "$job.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] /mutant-proof:   /' || true
     status=$(cut -d ' ' -f 1 "$job/status" 2>/dev/null || echo ERROR)
     echo "mutant-proof:   $status after $((SECONDS - start)) s"
 }
@@ -27,6 +27,8 @@ cp tests/mutant_proof/bcid_regs_pair.v tests/mutant_proof/bcid_regs_miter.sv tes
     tests/mutant_proof/bcid_regport_miter.sv tests/mutant_proof/regport_mutant.sby "$proof/tests/mutant_proof/"
 python3 tests/mutant_proof/make_mutant.py rtl/bcid_core_regs.v "$proof/tests/mutant_proof/bcid_core_regs_mutant.v"
 python3 tests/mutant_proof/make_regport_mutant.py rtl/bcid_regport.v "$proof/tests/mutant_proof/bcid_regport_mutant.v"
+python3 tests/mutant_proof/make_regport_mutant.py --mutant start rtl/bcid_regport.v \
+    "$proof/tests/mutant_proof/bcid_regport_start_mutant.v"
 
 # Prove the mutant equivalent to the design
 echo "mutant-proof: proving the mutant of rtl/bcid_core_regs.v equivalent to it"
@@ -69,4 +71,26 @@ if [ "$status" != FAIL ]; then
     exit 1
 fi
 echo "mutant-proof: the proof without the hold rule gave a counterexample, as it must"
+
+# Prove the command register mutant equivalent at the core registers' outputs
+# Its command registers follow the holding registers outside an access, so the access outputs differ while
+# access_valid is 0. The comparison therefore moves to what the lanes and the pins see.
+# The hold rule is dropped, because both copies load the same holding registers at the accept, so a pin
+# that moves later reaches neither. The proof then also covers the inputs that keep to it.
+echo "mutant-proof: proving the command register mutant of rtl/bcid_regport.v equivalent to it at the core registers"
+prove "$proof/tests/mutant_proof/regport_mutant.sby" "$work/start_free" start_free
+if [ "$status" != PASS ]; then
+    echo "mutant-proof: FAIL, the proof ended with $status"
+    exit 1
+fi
+echo "mutant-proof: from a zero start, no input sequence within the handshake and reset rules makes any output of the core registers or the port differ, with or without the hold rule"
+
+# Let reg_req fall before reg_ack and expect the proof to find the mutant
+echo "mutant-proof: proving the command register mutant with reg_req free to fall before reg_ack rises"
+prove "$proof/tests/mutant_proof/regport_mutant.sby" "$work/start_dropped" start_dropped
+if [ "$status" != FAIL ]; then
+    echo "mutant-proof: FAIL, the proof with an early fall of reg_req ended with $status instead of a counterexample"
+    exit 1
+fi
+echo "mutant-proof: the proof with an early fall of reg_req gave a counterexample, as it must"
 echo "mutant-proof: PASS"

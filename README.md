@@ -247,10 +247,16 @@ report, a review or a failing test, named in its commit message.
     `overflow_target_q`, `lost`, `fifo_full`), which no sample stream can
     reach (`test_fifo_never_overflows`).
   - `start` inverted as the load condition of `command_addr_q`
-    (`bcid_regport.v` line 115, seed 6). The holding registers load at the
-    `ctl_clk` edge that raises the request, two synchronizer edges before the
-    start, and the address is used only in the start's valid cycle, so it is
-    equivalent under the same hold rule, by reasoning and not by proof.
+    (`bcid_regport.v` line 115, seed 6). The command registers then follow
+    the holding registers outside an access, so the access outputs differ
+    while `access_valid` is 0, when the core registers do not read them.
+    `make mutant-proof` proves that no output of the core registers or the
+    port differs for inputs that keep to the handshake and reset rules, even
+    with the command free to move while `reg_req` is 1, because the holding
+    registers load only at the accept. The proof rests on `reg_req` staying
+    at 1 until `reg_ack` rises. If it falls early and rises again with a new
+    address before the access starts, the mutant makes the access at the old
+    address.
   - bit 4 of the sweep address inverted (`bcid_init.v`, seed 3), which still
     writes each of the 256 sweep addresses once in the same 256 cycles, only
     in another order.
@@ -294,7 +300,7 @@ failing case, and `signoff run --early` on the placed database.
 | `make timing-routed` | the same on the final database with its extracted parasitics, and the worst setup and hold slack of each port interface; `scripts/read_ports_table.py` turns its read-port section into the table of doc/read_ports.rst |
 | `make views-check` | the timing models against flat timing of the final netlist and SPEF in a register ring, and the abstract's pins against the layout, then the same check on two faulty models, where it must fail |
 | `make bench`, `make function` | the bench alone, or with coverage and mutants |
-| `make mutant-proof` | the formal proofs that the minimum target mutant changes no output and that the holding register mutant of the `--seed 2` draw changes none while the register port and reset rules are kept; each has a failing case, a copy with a stuck enable and the second proof without the hold rule |
+| `make mutant-proof` | the formal proofs that the minimum target mutant changes no output, and that the holding register mutant of the `--seed 2` draw and the command register mutant of the `--seed 6` draw change none while the register port and reset rules are kept; each has a failing case, a copy with a stuck enable, the second proof without the hold rule and the third with `reg_req` falling before `reg_ack` |
 
 Each stage saves a database and is redone only when the content of its inputs
 changes. `LANES` (default 4) and `NUM_THREADS` (default 4) can be set on the
