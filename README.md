@@ -59,7 +59,7 @@ good; its column stays for comparison.
 | Scan shift through nine chains | every chain | pass (`scripts/scan_shift.sh`) | pass (`scripts/scan_shift.sh`) | yes |
 | Four-state reset simulation | no unknown control output | pass (`scripts/run_xprop.sh`) | pass (`scripts/run_xprop.sh`) | yes |
 | Timing models against flat timing | within 8 ps, LEF pins as laid out | pass at SS, TT and FF, 273 pins; both faulty models fail | pass at SS, TT and FF, 273 pins; both faulty models fail | yes |
-| Surviving mutant | killed or proved equivalent | the same survivor as release 1.0, proved equivalent (`make mutant-proof`, run on this RTL for r14); the survivor of a `--seed 2` draw proved equivalent for inputs that keep to the register port and reset rules | proved equivalent (`make mutant-proof`) | yes |
+| Surviving mutant | killed or proved equivalent | the same survivor as release 1.0, proved equivalent (`make mutant-proof`, run on this RTL for r14); in draws with seeds 2 to 6, both bars passed, two register port survivors proved equivalent for inputs that keep to the register port and reset rules, the others listed under Open items | proved equivalent (`make mutant-proof`) | yes |
 
 The r16 figures are from the release run and `make final-checks` in the
 clean clone of 87ad36c (runs/r14_peak_rule.rst, Sign-off of r16); the r11
@@ -85,7 +85,10 @@ interface (Ports and Register port): the command is held while `reg_req` is
 edges, and `test_mode` is static. With two `clk` edges in a control reset the
 proof fails on the design itself: an acknowledge from before the reset reaches
 the control side after it and answers the next request. Without the hold rule
-the same proof ends in a counterexample.
+the same proof ends in a counterexample. A draw with `--seed 6` leaves a
+third register port mutant, `start` inverted as the load condition of the
+command registers, which `make mutant-proof` proves equivalent at the
+outputs of the core registers (Open items).
 
 ## Release 1.1
 
